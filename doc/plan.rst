@@ -716,16 +716,17 @@ tracks.
 
 The synthesis and floorplan scripts then set the sizes below. The transfer unit came out at
 about one and a half times its estimate, mostly in the restriction's column store and the
-pipelined adders, so its strip is wider than planned. The gaps and margins keep their planned
-widths, apart from the channel between the tile rows, which is 10.752 µm so that the tile rows
-span the transfer unit's height.
+pipelined adders, so its strip is wider than planned. The gaps keep their planned widths,
+apart from the channel between the tile rows, which is 10.752 µm so that the tile rows span the
+transfer unit's height. The south margin keeps its 6 µm. The north margin is 10 µm, because it
+holds the grid-out store (see below).
 
 =================================== ==================== ==================== ====================
 quantity                            ``bank_tile``        ``transfer_unit``    ``grid_memory``
 =================================== ==================== ==================== ====================
 cells after synthesis               21,747               33,947               14,229 own
 flops                               4,470                7,672                4,677 own
-outline (µm)                        141.120 x 127.104    43.584 x 264.960     349.824 x 276.960
+outline (µm)                        141.120 x 127.104    43.584 x 264.960     349.824 x 280.960
 utilisation after placement         51.7%                53.7%                in the channels
 origin in the top (µm)              tiles 0 and 3 at     (153.120, 6.000)     die
                                     x 0, tiles 1 and 2
@@ -735,7 +736,7 @@ origin in the top (µm)              tiles 0 and 3 at     (153.120, 6.000)     d
 =================================== ==================== ==================== ====================
 
 The utilisation counts every flop at the scan flop's area, as the floorplan rule check does.
-The die's aspect is 1.263.
+The die's aspect is 1.245.
 
 Inside a tile, the four macros stand in a row along the outer edge (south in tile 0's own
 coordinates), in R0 or MY and never rotated, each with its own pin-access channel of at least
@@ -751,6 +752,15 @@ The top's own cells, about 12,000, go into the channels and margins, which have 
 13,400 µm². The crossbar registers sit in the two vertical channels near mid-height, the grid-in
 port at the west mouth of the horizontal channel, the grid-out port at its east mouth, and the
 AHB slave, the clock roots and the reset synchronisers in the south margin near the centre.
+
+The grid-out store (16 entries of 128 bits) and its read mux sit in the north margin. In the
+east vertical channel, their 2,048 wires between the entries and the read mux took the tracks
+that the crossbar needs, and the first global route of the top overflowed on 163,004 edges,
+most of them over the transfer unit and the east tiles. In the margin only the 128 write bits
+from the transfer unit and the 128 read-mux outputs to the grid-out port register leave the
+store. The crossbar cells are spread over their channels at a placement density of 0.4, so that
+their east-west wires cross the transfer unit over the whole height of the crossbar pins rather
+than within about 100 µm of it.
 
 ============= ========= ===========================================================
 interface     die edge  place

@@ -119,3 +119,8 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Bumps on a 50 um grid for each supply, written by scripts/bump_sources.tcl from the floorplan
+[power]
+sources.VDD = [["M9", 8.250, 25.000], ["M9", 58.250, 25.000], ["M9", 108.250, 25.000], ["M9", 158.250, 25.000], ["M9", 208.250, 25.000], ["M9", 258.250, 25.000], ["M9", 308.250, 25.000], ["M9", 8.250, 75.000], ["M9", 58.250, 75.000], ["M9", 108.250, 75.000], ["M9", 158.250, 75.000], ["M9", 208.250, 75.000], ["M9", 258.250, 75.000], ["M9", 308.250, 75.000], ["M9", 8.250, 125.000], ["M9", 58.250, 125.000], ["M9", 108.250, 125.000], ["M9", 158.250, 125.000], ["M9", 208.250, 125.000], ["M9", 258.250, 125.000], ["M9", 308.250, 125.000], ["M9", 8.250, 175.000], ["M9", 58.250, 175.000], ["M9", 108.250, 175.000], ["M9", 158.250, 175.000], ["M9", 208.250, 175.000], ["M9", 258.250, 175.000], ["M9", 308.250, 175.000], ["M9", 8.250, 225.000], ["M9", 58.250, 225.000], ["M9", 108.250, 225.000], ["M9", 158.250, 225.000], ["M9", 208.250, 225.000], ["M9", 258.250, 225.000], ["M9", 308.250, 225.000], ["M9", 8.250, 275.000], ["M9", 58.250, 275.000], ["M9", 108.250, 275.000], ["M9", 158.250, 275.000], ["M9", 208.250, 275.000], ["M9", 258.250, 275.000], ["M9", 308.250, 275.000]]
+sources.VSS = [["M9", 39.500, 25.000], ["M9", 89.500, 25.000], ["M9", 139.500, 25.000], ["M9", 189.500, 25.000], ["M9", 239.500, 25.000], ["M9", 289.500, 25.000], ["M9", 339.500, 25.000], ["M9", 39.500, 75.000], ["M9", 89.500, 75.000], ["M9", 139.500, 75.000], ["M9", 189.500, 75.000], ["M9", 239.500, 75.000], ["M9", 289.500, 75.000], ["M9", 339.500, 75.000], ["M9", 39.500, 125.000], ["M9", 89.500, 125.000], ["M9", 139.500, 125.000], ["M9", 189.500, 125.000], ["M9", 239.500, 125.000], ["M9", 289.500, 125.000], ["M9", 339.500, 125.000], ["M9", 39.500, 175.000], ["M9", 89.500, 175.000], ["M9", 139.500, 175.000], ["M9", 189.500, 175.000], ["M9", 239.500, 175.000], ["M9", 289.500, 175.000], ["M9", 339.500, 175.000], ["M9", 39.500, 225.000], ["M9", 89.500, 225.000], ["M9", 139.500, 225.000], ["M9", 189.500, 225.000], ["M9", 239.500, 225.000], ["M9", 289.500, 225.000], ["M9", 339.500, 225.000], ["M9", 39.500, 275.000], ["M9", 89.500, 275.000], ["M9", 139.500, 275.000], ["M9", 189.500, 275.000], ["M9", 239.500, 275.000], ["M9", 289.500, 275.000], ["M9", 339.500, 275.000]]

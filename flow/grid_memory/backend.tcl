@@ -21,7 +21,12 @@ set partition_clock_pin core_clk
 set flow_sdc constraints/grid_memory.flow.sdc
 
 # Global-route capacity kept back on each layer
+# M6 keeps nothing back and M7 a tenth. The top has no pins on either layer, and over the
+# partitions they carry only through wires. A quarter of the M6 tracks over the transfer unit's
+# crossing band is about 190 of the crossbar's wires.
 set layer_adjustment 0.25
+set m6_adjustment 0.0
+set m7_adjustment 0.1
 
 # Read the kit and the partitions' timing views at several corners
 # A partition without a view at a corner stays a black box there, and its paths are not timed.

@@ -22,6 +22,8 @@ set_top_rc
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_global_routing_layer_adjustment M6 $m6_adjustment
+set_global_routing_layer_adjustment M7 $m7_adjustment
 
 # Save the layout as it stands, then time it extracted
 # Extraction drops the router's patches, so each database is written before it.

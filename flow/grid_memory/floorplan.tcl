@@ -55,7 +55,7 @@ step [format "grid_memory: channel between the tile rows %.3f um" $row_channel]
 # Die outline from the partitions, channels and margins
 set core_height [expr {2 * $tile_height + $row_channel}]
 set die_width [expr {2 * $tile_width + $unit_width + 2 * $channel_width}]
-set die_height [expr {$core_height + 2 * $edge_margin}]
+set die_height [expr {$core_height + $edge_margin + $north_margin}]
 step [format "grid_memory: die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
 # Rows stop two rows short of the north and south edges, so that the outer rails keep their vias.
 set row_inset 0.54

@@ -21,6 +21,8 @@ apply_dont_use
 # M8 and M9 carry only the supply straps.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_global_routing_layer_adjustment M6 $m6_adjustment
+set_global_routing_layer_adjustment M7 $m7_adjustment
 
 # Keep the top's wires off M2 to M5 over the partitions
 # An abstract's obstructions follow the partition's wires and leave gaps between them. The

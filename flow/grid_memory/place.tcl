@@ -76,8 +76,10 @@ step [format "grid_memory: crossbar pins span %.1f to %.1f um" $span_bottom $spa
 set south_centre [list [expr {$unit_left - 60}] $die_bottom [expr {$unit_right + 60}] $south_bottom]
 set west_mouth [list $die_left $channel_bottom $west_inner $channel_top]
 set east_mouth [list $east_inner $channel_bottom $die_right $channel_top]
-set west_crossbar [list $west_inner $span_bottom $unit_left $span_top]
-set east_crossbar [list $unit_right $span_bottom $east_inner $span_top]
+# The crossbar regions reach 20 um past the pins, so that the east-west wires can cross the
+# transfer unit over the whole span of the pins.
+set west_crossbar [list $west_inner [expr {$span_bottom - 20}] $unit_left [expr {$span_top + 20}]]
+set east_crossbar [list $unit_right [expr {$span_bottom - 20}] $east_inner [expr {$span_top + 20}]]
 
 # AHB slave and its reset synchronisers in the south margin near the centre
 step "grid_memory: placement regions"
@@ -100,10 +102,33 @@ lappend grid_in_cells {*}[logic_cone [port_nets grid_in_*] backward 1]
 set count [make_region grid_in [list $grid_in_box] $grid_in_cells]
 step "grid_memory: $count grid-in cells at the inner end of the west mouth"
 
-# Grid-out port registers, read mux and pointers at the inner end of the east mouth
-# The 16 buffer entries, 600 um2 of flops, would fill the mouth. They go to the east
-# vertical channel with the crossbar, beside the transfer unit's stream_out pins, and the
-# read mux stays next to them. The port buffers keep the free rows at the outer end.
+# Grid-out store and its read mux in the north margin
+# The 16 entries, 600 um2 of flops, would fill the east mouth, and in the east vertical channel
+# their 2,048 wires to the read mux took the tracks that the crossbar needs. In the margin
+# only the 128 write bits and the 128 mux outputs leave the store.
+set die_top [ord::dbu_to_microns [$die yMax]]
+set store_box [list $die_left $north_row_top $die_right $die_top]
+set store_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {grid_out.entry*} [$inst getName]] || [string match {grid_out.storage*} [$inst getName]]} {
+    lappend store_flops $inst
+  }
+}
+set store_nets {}
+foreach inst $store_flops {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [is_flop $inst]} {
+      lappend store_nets [$iterm getNet]
+    }
+  }
+}
+set read_mux [logic_cone $store_nets forward 0]
+require {[llength $store_nets] > 0 && [llength $read_mux] > 0} "no grid-out store flops or read mux found"
+set count [make_region grid_out_store [list $store_box] [concat $store_flops $read_mux]]
+step "grid_memory: $count grid-out store and read mux cells in the north margin"
+
+# Grid-out port registers and pointers at the inner end of the east mouth
+# The port buffers keep the free rows at the outer end.
 set grid_out_box [list $east_inner $channel_bottom [expr {$east_inner + 70}] $channel_top]
 set grid_out_cells [logic_cone [port_nets grid_out_*] backward 1]
 lappend grid_out_cells {*}[logic_cone [port_nets grid_out_*] forward 1]
@@ -146,13 +171,57 @@ step "grid_memory: $count more cells joined the group of their neighbours"
 set count [claim_stranded_cells]
 step "grid_memory: $count free cells over partitions or regions went to the nearest region"
 
-# Place again with the crossbar regions
+# Spread the bank return registers over the height of the crossbar pins
+# Each returned word fans out to the requesters on the far side of the transfer unit, and its
+# wires cross the unit at the height of its register. Left to the placer, the 512 registers sat
+# beside the tiles' return pins near mid-height, and their crossings overflowed the top's M6
+# tracks there. Each channel's registers are fixed in even steps over the pins' span, in the
+# order that the first placement gave them, on a column 3 um from the transfer unit, clear of
+# the row ends.
+set return_registers {}
+foreach inst [$block getInsts] {
+  if {[string match {crossbar.returned_data*_reg} [$inst getName]]} {
+    lappend return_registers $inst
+  }
+}
+require {[llength $return_registers] == 512} "found [llength $return_registers] crossbar return registers, not 512"
+lassign [split_at [expr {($unit_left + $unit_right) / 2}] $return_registers] west_returns east_returns
+set row_orients [dict create]
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_left [[$block getCoreArea] xMin]
+set core_bottom [[$block getCoreArea] yMin]
+foreach {registers column} [list $west_returns [expr {$unit_left - 3.0}] $east_returns [expr {$unit_right + 3.0}]] {
+  set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $registers]
+  set step [expr {($span_top - $span_bottom) / max(1, [llength $ordered])}]
+  set x [expr {$core_left + $site_width * round(([ord::microns_to_dbu $column] - $core_left) / double($site_width))}]
+  set index 0
+  foreach inst $ordered {
+    set y [ord::microns_to_dbu [expr {$span_bottom + ($index + 0.5) * $step}]]
+    set y [expr {$core_bottom + $row_height * round(($y - $core_bottom) / double($row_height))}]
+    $inst setOrient [dict get $row_orients $y]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+}
+step "grid_memory: return registers fixed, [llength $west_returns] in the west channel and [llength $east_returns] in the east channel"
+
+# Place again with the crossbar regions, spread out
+# About 640 east-west crossbar wires cross the transfer unit, only on the top's M6 tracks at
+# 5.2 a micron. Packed at the first pass's density, the crossbar cells sat within 100 um of
+# height and their wires overflowed M6 there. At the lower density the cells fill their
+# channels, so that the crossings spread over the height of the crossbar pins.
+set spread_density 0.3
 # This pass is not timing driven. The placer's timing repair rebuffers nets as it goes, and
 # once the regions spread the loads of wide nets, such as the core reset and the grid-out read
 # selects, it stops with RSZ-2008 (wire step options empty) on one net after another. The
 # first pass has already set the cells' places by timing, and repair follows below.
 step "grid_memory: global placement with the crossbar regions"
-global_placement -density 0.65
+global_placement -density $spread_density
 
 # Buffer the ports, then repair slew, capacitance and fanout
 # Each port buffer sits at its pin, so the port's budget is not spent on a long wire.
@@ -168,6 +237,11 @@ step "grid_memory: $count more free cells over partitions or regions went to the
 # Legalise
 step "grid_memory: detailed placement"
 detailed_placement -max_displacement {150 60}
+
+# Let later legalisation move the return registers a little
+foreach inst $return_registers {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Report the die and the top's cells
@@ -175,7 +249,6 @@ lassign [logic_cell_totals] logic_cells logic_area
 step [format "grid_memory: die %.3f x %.3f um, %d top cells of %.0f um2" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] $logic_cells $logic_area]
 
 # Report the utilization of each channel and margin
-set die_top [ord::dbu_to_microns [$die yMax]]
 report_area_utilization "west vertical channel" [list $west_inner $south_bottom $unit_left $north_row_top]
 report_area_utilization "east vertical channel" [list $unit_right $south_bottom $east_inner $north_row_top]
 report_area_utilization "west horizontal channel" $west_mouth

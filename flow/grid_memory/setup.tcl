@@ -4,6 +4,9 @@ set design grid_memory
 set macros {}
 set black_boxes {bank_tile transfer_unit}
 set build_dir build/grid_memory
+if {[info exists ::env(GRID_MEMORY_BUILD)]} {
+  set build_dir $::env(GRID_MEMORY_BUILD)
+}
 set clock_period 888.9
 
 # Partitions with their copies, orientations and abstracts
@@ -20,7 +23,9 @@ set partition_instances {
 set abstract_dir $build_dir/abstracts
 
 # Floorplan distances in um
+# The north margin is wider than the south one, since it holds the grid-out store.
 set edge_margin 6.0
+set north_margin 10.0
 set channel_width 12.0
 
 # Top routing layers
