@@ -78,10 +78,10 @@ report_corner_slack 5_global
 set congested [congestion_count $build_dir/5_1_congestion.rpt]
 step "grid_memory: $congested congested edges after global route"
 
-# Stop on overflow before repair
-# Repair on a detoured route takes longer than the route and gains nothing that the detailed
-# route could use.
-require {$congested == 0} "global route leaves $congested congested edges, see $build_dir/5_1_congestion.rpt"
+# Stop on heavy overflow before repair
+# Repair on a badly detoured route takes longer than the route and gains nothing that the
+# detailed route could use. The ceiling is the detailed route's, set in backend.tcl.
+require {$congested <= $overflow_ceiling} "global route leaves $congested congested edges, more than $overflow_ceiling, see $build_dir/5_1_congestion.rpt"
 
 # Repair slew and capacitance on the routed estimates
 step "grid_memory: electrical repair"

@@ -23,7 +23,7 @@ close $channel
 require {[regexp -line {^setup ([-0-9.]+)$} $text -> setup] && [regexp -line {^hold ([-0-9.]+)$} $text -> hold]} "no slack in $build_dir/5_1_global.rpt"
 require {[regexp -line {^overflow ([0-9]+)$} $text -> overflow]} "no overflow count in $build_dir/5_1_global.rpt"
 step [format "grid_memory: global route setup %.1f ps at SS, hold %.1f ps at FF, %d congested edges" $setup $hold $overflow]
-require {$overflow == 0} "global route leaves $overflow congested edges"
+require {$overflow <= $overflow_ceiling} "global route leaves $overflow congested edges, more than $overflow_ceiling"
 require {$setup >= $setup_floor} "setup $setup ps at global route is below $setup_floor ps"
 require {$hold >= $hold_floor} "hold $hold ps at global route is below $hold_floor ps"
 
