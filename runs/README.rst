@@ -241,3 +241,31 @@ Records
   overflow from 189,787 to 163,004. Moving the grid-out read mux beside its entries in the east
   channel made it worse (the channel went from 36.5% to 44.4% full) and was not kept. The top
   still needs a placement of the grid-out store that keeps its wires off the east tiles.
+
+1225-grid_memory-congestion-b
+  The congestion map of the first top route showed the grid-out store filling the east
+  vertical channel, and its 2,048 wires to the read mux at the east mouth taking the tracks of
+  the east crossbar, which then detoured over the transfer unit and the east tiles. The store
+  and its read mux moved to a north margin widened from 6 to 10 µm (the die is now 349.824 x
+  280.960 µm, aspect 1.245). The remaining overflow lay over the transfer unit at the height of
+  the crossbar pins, where the 512 bank return bits cross to the far-side requesters. Trial
+  global routes on the placement, without a clock tree, gave these totals.
+
+  ============================================================ ================
+  change, each on top of the one before                         overflow
+  ============================================================ ================
+  store in the north margin, placed transfer unit abstract      8,484
+  transfer unit abstract with its routed M6 shapes              20,492
+  M6 and M7 keep back 10% instead of 25%                        13,539
+  crossbar regions 20 µm past the pins, density 0.4             7,448
+  return registers fixed in even steps over the pins' span      6,697
+  second placement at density 0.3                               6,429
+  M6 keeps nothing back, M7 10%                                 3,662
+  ============================================================ ================
+
+  The routed abstract of the transfer unit is the true one for the top, so the later trials
+  keep it. The placed abstract, with two thirds of the unit's M6 kept back in its place,
+  routed better, and the cause of that difference was not found. Fifty congestion iterations instead of ten ran at more than two minutes each
+  and were stopped after 29. The transfer unit's own M6 wires are densest at its mid-height,
+  where the crossbar crosses it, so the last few thousand edges stay. The route stages now
+  accept up to 8,000 congested edges and leave the rest to the detailed router.

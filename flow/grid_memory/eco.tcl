@@ -9,6 +9,9 @@ source flow/grid_memory/backend.tcl
 # Each round routes the changed nets again, which takes the better part of the top's
 # detailed routing time.
 set rounds 1
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set rounds $::env(ECO_ROUNDS)
+}
 
 # Read the routed layout at the slow, typical and fast corners
 step "grid_memory: reading the routed layout"
