@@ -132,6 +132,24 @@ Run table
      - 0
      - 0
      - 9,613 cells
+   * - 1225-grid_memory-clock
+     - ``001eb3e``
+     - clock tree
+     - -73.0
+     - -168.0
+     - +3.6
+     - not routed
+     - not routed
+     - not kept
+   * - 1225-grid_memory-global-route
+     - ``001eb3e``
+     - global route, before repair
+     - -649.6
+     - -81,152
+     - -197.3
+     - 3,890 edges
+     - not routed
+     - not kept
 
 Function runs
 =============
@@ -269,3 +287,18 @@ Records
   and were stopped after 29. The transfer unit's own M6 wires are densest at its mid-height,
   where the crossbar crosses it, so the last few thousand edges stay. The route stages now
   accept up to 8,000 congested edges and leave the rest to the detailed router.
+
+1225-grid_memory-clock and -global-route
+  With the store in the north margin the top placed, took its scan chains and its tree
+  (registers at 552.1 ps mean insertion at SS with 59.9 ps of skew, port registers at
+  552.6 ps with 20.6 ps, and the partitions' clock pins delayed to meet them). The store
+  spread along the north margin made the top's own tree deeper than before, when it ended at
+  487.0 ps. After the tree's timing repair the worst setup path
+  was ``scan_in[0]`` into a fabric-clock flop's scan input (-73.0 ps), a functional-mode budget
+  on a scan port, and the core reset into the grid-out port word (-25.0 ps). The global route
+  left 3,890 congested edges, under the stage's ceiling of 8,000, at -649.6 ps setup and
+  -197.3 ps hold before repair. The stage's incremental re-route after electrical repair then
+  ran on one thread for more than 50 minutes on the congested design and was stopped.
+
+  The route gate was run on two bad inputs, a global-route report with 9,000 congested edges
+  and one with -45.0 ps of setup, and refused both.
