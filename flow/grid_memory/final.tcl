@@ -18,6 +18,19 @@ release_test_setup $test_inputs
 set_propagated_clock [all_clocks]
 set_top_rc
 
+# Rename instances that share a net's name
+# The clock tree names some buffers and their output nets alike, and a Verilog netlist cannot
+# declare a cell and a wire of one name.
+set renamed 0
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename "[$inst getName]_buffer"
+    incr renamed
+  }
+}
+step "grid_memory: $renamed instances renamed apart from their nets"
+
 # Fill every row, decaps first
 step "grid_memory: fillers"
 filler_placement [filler_masters]
