@@ -150,6 +150,15 @@ Run table
      - 3,890 edges
      - not routed
      - not kept
+   * - 1225-grid_memory-route
+     - ``740b752``
+     - final, routed before repair
+     - -597.9
+     - -71,761
+     - -192.3
+     - 3,880 edges
+     - 1,621
+     - 87,004 die
 
 Function runs
 =============
@@ -302,3 +311,19 @@ Records
 
   The route gate was run on two bad inputs, a global-route report with 9,000 congested edges
   and one with -45.0 ps of setup, and refused both.
+
+1225-grid_memory-route
+  So that the top has a layout, a script outside the flow routed it from the clock-tree
+  database without the global-route stage's repair: the same global route (3,880 congested
+  edges), then two iterations of the detailed router on 14 threads, 42 and 25 minutes, at
+  25 GB. That route bypassed the stage's gate, which would have refused its -649.6 ps. It left
+  1,621 routing violations (11,618 after the first iteration). The ECO stage ran without repair
+  rounds (``ECO_ROUNDS=0``) and the final stage filled and extracted the layout, and the GDS
+  was merged with the partitions' GDS. The extracted top misses setup by 597.9 ps and hold by
+  192.3 ps. The clock tree routed through the congested crossing band, so its skew at the
+  registers grew from 59.9 ps after the tree to 262.7 ps at SS (arrivals from 530.8 to
+  793.5 ps), and the grid-out read mux in the north margin is 150 µm from its pointers and the
+  port word. Repair at global route, with a re-route that finishes, and the clock nets routed
+  ahead of the crossbar, come next. The sign-off reports of this layout are in
+  ``build/signoff/grid_memory*``, run in five parts side by side.
+
