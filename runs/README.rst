@@ -327,3 +327,17 @@ Records
   ahead of the crossbar, come next. The sign-off reports of this layout are in
   ``build/signoff/grid_memory*``, run in five parts side by side.
 
+1225-own-scripts
+  On the final layouts of every level, run from ``02e44eb``: the four-state reset check
+  passed (no control output unknown in 200 core and 132 fabric cycles after release). The SLVT
+  share is 0.6% in the bank tile, 0.5% in the transfer unit and 4.6% at the top, against 35%.
+  The floorplan rule check passed all 26 rules. No SDC limits clock slew with
+  ``set_max_transition -clock_path``, so the clock slew script had no limit to measure. The
+  scan flush returned the pattern through all 24 chains of the bank tile, all 30 of the
+  transfer unit and all 144 of the top with both partitions' netlists. Flat timing over both
+  levels in the functional mode missed setup by 897.4 ps at SS and 534.7 ps at FF and hold by
+  146.4 ps at SS and 201.4 ps at FF, on the top routed without repair. The shift mode's flat timing
+  had not finished when this record was written. The bank tile's full sign-off, run again so that the
+  top's levels check reads its verdict, is open (25 passed) with clock slew and port slew
+  pending.
+
