@@ -336,8 +336,10 @@ Records
   scan flush returned the pattern through all 24 chains of the bank tile, all 30 of the
   transfer unit and all 144 of the top with both partitions' netlists. Flat timing over both
   levels in the functional mode missed setup by 897.4 ps at SS and 534.7 ps at FF and hold by
-  146.4 ps at SS and 201.4 ps at FF, on the top routed without repair. The shift mode's flat timing
-  had not finished when this record was written. The bank tile's full sign-off, run again so that the
+  146.4 ps at SS and 201.4 ps at FF, on the top routed without repair. In the shift mode at SS
+  it missed setup by 3,791.9 ps and hold by 146.4 ps; the shift run at FF had not finished
+  when this record was written. The top's IR drop, fed at 42 bumps a supply, is 5.41% on VDD
+  and 5.04% on VSS against its 2.2% share, worst over the south tiles. The bank tile's full sign-off, run again so that the
   top's levels check reads its verdict, is open (25 passed) with clock slew and port slew
   pending.
 
