@@ -75,7 +75,24 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
 # Scan ports
-set_input_delay {*}$core_outside -max $budget [get_ports {scan_enable test_mode scan_in*}]
-set_input_delay {*}$core_outside -min 0 [get_ports {scan_enable test_mode scan_in*}]
-set_output_delay {*}$core_outside -max $budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set core_scan_inputs [concat [get_ports {scan_enable test_mode}] \
+  [lsearch -all -inline -not -exact [get_ports {scan_in[*]}] [get_ports {scan_in[0]}]]]
+set core_scan_outputs [lsearch -all -inline -not -exact [get_ports {scan_out[*]}] [get_ports {scan_out[0]}]]
+set_input_delay {*}$core_outside -max $budget $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $budget $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+# Chain 0 on the fabric clock
+# The top's fabric-clock registers form chain 0, so its ports are timed on that clock with the
+# same share of the period.
+set_input_delay {*}$fabric_outside -max $budget [get_ports {scan_in[0]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$fabric_outside -max $budget [get_ports {scan_out[0]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[0]}]
+
+# Constant partition output
+# The transfer unit's lane 0 always reads pair 0, so synthesis ties request_select[0] low and
+# the unit's timing view gives the pin no arc. The case analysis states the constant for the
+# crossbar registers that the pin feeds.
+set_case_analysis 0 [get_pins {transfer/request_select[0]}]

@@ -50,13 +50,6 @@ to = ["reset_block.core_reset_synchronizer.first_stage_reg"]
 modes = ["func"]
 reason = "core_rst_n is asynchronous at the pin and reaches only the two-flop core reset synchroniser"
 
-# Core reset during scan shift
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchroniser flops are links of a scan chain, so the reset pin is idle and only scan data moves through them"
-
 # Core reset state into the fabric clock
 # Synthesis names the second core reset stage after the crossing's port that it drives.
 [[crossing]]
@@ -99,12 +92,6 @@ reason = "the core loads the read data as it raises the acknowledge and holds it
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]", "ahb_haddr[0]", "ahb_haddr[1]"]
 reason = "every beat is a single word transfer, so burst, protection, lock, the BUSY code and the byte offset are ignored, as the interface description states"
-
-# Scan inputs of the top's own chains
-[[allow]]
-what = "unread_input"
-names = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]", "scan_in[16]", "scan_in[17]"]
-reason = "the top's own 18 chains are stitched after placement, and until then their scan inputs drive nothing"
 
 # Scan port budgets in functional mode: 40% of the core period outside
 [[timing.port]]
