@@ -37,7 +37,14 @@ step "grid_memory: [llength $partition_clocks] partition clock pins taken off $c
 # clusters along the long channels broke the clock slew limit.
 step "grid_memory: clock tree"
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L -sink_clustering_enable \
-  -sink_clustering_max_diameter 30 -sink_clustering_size 12 -repair_clock_nets
+  -sink_clustering_max_diameter 30 -sink_clustering_size 12
+
+# Buffer every clock wire longer than 60 um
+# The router detours long clock wires round the crowded band over the transfer unit. With the
+# tree builder's own wire limit, one 113 um leaf branch took 382 ps at global route, and the
+# registers' clock skew reached 350 ps there.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
 set_placement_padding -global -left 0 -right 0
 detailed_placement -max_displacement {150 60}
 
@@ -89,7 +96,7 @@ foreach iterm $partition_clocks {
 
 # Buffer the branch's long wires
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length 60
 global_connect
 
 # Legalize the tree and the branch

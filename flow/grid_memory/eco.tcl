@@ -6,9 +6,10 @@ source flow/grid_memory/setup.tcl
 source flow/grid_memory/backend.tcl
 
 # Rounds of repair at most
-# Each round routes the changed nets again, which takes the better part of the top's
-# detailed routing time.
-set rounds 1
+# None by default. A round's incremental global route of the changed nets does not finish
+# in the crowded band over the transfer unit, so the stage extracts and reports the routed
+# layout only. ECO_ROUNDS asks for rounds.
+set rounds 0
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
@@ -49,7 +50,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5
-    set changed [legalize_changed_cells $cells_before]
+  set changed [legalize_changed_cells $cells_before]
   set unrouted [unroute_changed_nets $nets_before]
   step "grid_memory: $changed cells new or moved, $unrouted nets to route again"
   global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt

@@ -83,23 +83,23 @@ step "grid_memory: $congested congested edges after global route"
 # detailed route could use. The ceiling is the detailed route's, set in backend.tcl.
 require {$congested <= $overflow_ceiling} "global route leaves $congested congested edges, more than $overflow_ceiling, see $build_dir/5_1_congestion.rpt"
 
-# Repair slew and capacitance on the routed estimates
+# Repair slew, capacitance and the worst setup paths on the first route's parasitics
+# Hold is left to the clock stage's repair. Hold repair here stops with GRT-0232, since
+# the resizer's own re-route of each changed net refuses the crowded band over the transfer
+# unit, and an incremental route of the changed nets ran for over 50 minutes there. Setup
+# repair works on the worst endpoint only, since a repair of all 453 failing endpoints ran
+# for 20 minutes without finishing its first pass.
 step "grid_memory: electrical repair"
 repair_design
-global_route -start_incremental
+step "grid_memory: setup repair"
+repair_timing -setup -setup_margin 10 -repair_tns 0
 detailed_placement -max_displacement {150 60}
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
-
-# Repair setup at the slow corner and hold at the fast corner
-step "grid_memory: timing repair"
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
-global_route -start_incremental
-detailed_placement -max_displacement {150 60}
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
 global_connect
 check_placement
+
+# Route the repaired design again from the start
+step "grid_memory: second global route"
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_1_congestion_timing.rpt -verbose
 
 # Report and save
 estimate_parasitics -global_routing
