@@ -30,8 +30,11 @@ proc strap_centres {net_name} {
 }
 
 # Place each supply's bumps on a 50 um grid, the two grids 25 um apart in x
-# A bump feeds the nearest strap of its own supply at the bump's height.
+# A bump is a 16 um square pad over the M9 straps. It feeds every strap of its own supply
+# under the pad, at points 3 um apart along the strap.
 set pitch 50.0
+set pad 16.0
+set step 3.0
 set lines {}
 foreach {net start} {VDD 12.5 VSS 37.5} {
   set centres [strap_centres $net]
@@ -40,24 +43,43 @@ foreach {net start} {VDD 12.5 VSS 37.5} {
     exit 1
   }
   set points {}
+  set bumps 0
   for {set y 25.0} {$y < $die_height} {set y [expr {$y + $pitch}]} {
     for {set x $start} {$x < $die_width} {set x [expr {$x + $pitch}]} {
-      set best [lindex $centres 0]
+      set fed 0
       foreach centre $centres {
-        if {abs($centre - $x) < abs($best - $x)} {
-          set best $centre
+        if {abs($centre - $x) > $pad / 2} {
+          continue
+        }
+        for {set offset [expr {-$pad / 2 + 2.0}]} {$offset <= $pad / 2 - 2.0} {set offset [expr {$offset + $step}]} {
+          set point_y [expr {$y + $offset}]
+          if {$point_y > 1.0 && $point_y < $die_height - 1.0} {
+            lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
+            incr fed
+          }
         }
       }
-      lappend points [format {["M9", %.3f, %.3f]} $best $y]
+      if {$fed == 0} {
+        puts "bump_sources: FAIL, the $net bump at $x $y um lies over no $net strap"
+        exit 1
+      }
+      incr bumps
     }
   }
   lappend lines "sources.$net = \[[join $points {, }]\]"
-  puts stderr "bump_sources: $net fed at [llength $points] bumps"
+  puts "bump_sources: $net fed at $bumps bumps, [llength $points] points"
 }
 
-# Print the power table
-puts "# Bumps on a 50 um grid for each supply, written by scripts/bump_sources.tcl from the floorplan"
-puts {[power]}
-foreach line $lines {
-  puts $line
+# Write the power table
+set output_file build/grid_memory/bump_sources.toml
+if {[info exists ::env(BUMP_SOURCES_FILE)]} {
+  set output_file $::env(BUMP_SOURCES_FILE)
 }
+set channel [open $output_file w]
+puts $channel "# Bumps of 16 um on a 50 um grid for each supply, written by scripts/bump_sources.tcl from the floorplan"
+puts $channel {[power]}
+foreach line $lines {
+  puts $channel $line
+}
+close $channel
+puts "bump_sources: wrote $output_file, to replace the \[power\] table of signoff/grid_memory.toml"
