@@ -427,7 +427,10 @@ Scan
 Hold ``scan_enable`` and ``test_mode`` at 0 in functional mode. For scan shift, set both high and
 run both clocks at 100 MHz. Each chain holds at most 300 flops of one clock domain, and scan
 insertion sets the exact lengths. In the RTL every ``scan_out`` bit is tied to 0, because the
-chains exist only in the netlist after scan insertion.
+chains exist only in the netlist after scan insertion. Chain 0 holds the top's
+``fabric_clk`` registers, so you drive ``scan_in[0]`` and read ``scan_out[0]`` against
+``fabric_clk``, and every other chain against ``core_clk``. Each scan port leaves 40% of its
+clock's period outside the block in functional mode and 4 ns in shift.
 
 =================================== ======================
 ``scan_in`` and ``scan_out`` bits   chains of

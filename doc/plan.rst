@@ -792,7 +792,8 @@ Power grid
 Partitions have M1 and M2 followpins, M5 straps that also cross the macros and join their M4
 supply pins, and narrow M6 straps between the top's reserved tracks, with their supply pins on
 M6. The top adds M7 straps to the partition pins and M8 and M9 straps over the whole die. The
-block is fed on its M9 straps at the chip's bumps, taken as a 50 µm grid.
+block is fed on its M9 straps at the chip's bumps, taken as a 50 µm grid for each supply. Each
+bump is a 16 µm pad, and the IR-drop check feeds every strap of the bump's supply under the pad.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add.
 Each partition may drop 0.8% from its own pins, and the top 2.2% from the bumps to the
@@ -829,6 +830,7 @@ ports                        budget each way   clock
 ``grid_out_*``               445 ps            ``core_clk``
 ``ahb_*``                    530 ps            ``fabric_clk``
 partition ports              60% of the period ``core_clk`` (533 ps outside the partition)
+``scan_in``, ``scan_out``    40% of the period ``fabric_clk`` for chain 0, ``core_clk`` for the rest
 ============================ ================= =========================================
 
 Every port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. Setup and hold are signed

@@ -343,3 +343,64 @@ Records
   top's levels check reads its verdict, is open (25 passed) with clock slew and port slew
   pending.
 
+
+1225-grid_memory-global-route-trials
+  Four trials on the clock-tree database of ``001eb3e`` looked for a global-route stage that
+  finishes and a tree that survives the route. Each started from the same first global route
+  (3,890 congested edges, -649.6 ps setup and -197.3 ps hold before repair).
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 60 40
+
+     * - trial
+       - result
+     * - repair_design, then repair_timing on all 453 failing endpoints
+       - still in its first pass after 20 minutes
+     * - repair_design, then repair_timing on the worst endpoint only
+       - -534.1 ps, in one minute
+     * - repair_timing -hold after that
+       - stopped with GRT-0232
+     * - CUGR in place of FastRoute
+       - -992.4 ps, hold -433.0 ps
+     * - clock wires buffered beyond 60 µm at the clock stage
+       - -377.4 ps, hold -63.0 ps, 3,946 edges
+
+  The worst path at global route was launched by the grid-out read pointer, whose clock leaf
+  hung on a 113 µm branch across the crowded band and arrived 382 ps late. Buffering every
+  clock wire beyond 60 µm took the first route's setup from -649.6 to -377.4 ps and its hold
+  from -197.3 to -63.0 ps (the clock stage itself read -38.7 ps and -4.3 ps). The worst path
+  is then the read mux's 84 fF wire to the port word, which the stage's electrical repair
+  buffers. The global-route stage now repairs slew, capacitance and the worst setup endpoint
+  on the first route, and routes the whole design again, since the resizer's own re-route of
+  a changed net refuses the crowded band. CUGR finished in 9 seconds but its routes timed far
+  worse, and it was not kept.
+
+1225-grid_memory-ir-trials
+  The power check's solver script was run again by hand on the final top of ``740b752``, with
+  changed sources or layer resistances, to find where the 37.8 mV (5.41%) on VDD arises.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 70 30
+
+     * - change
+       - worst VDD drop
+     * - none, one 1.6 µm point a bump
+       - 37.8 mV
+     * - M7, V6 and V7 at half resistance
+       - 36.5 mV
+     * - M8, M9 and V8 at 40% resistance
+       - 25.2 mV
+     * - each bump a 16 µm pad, five points along the strap under it
+       - 25.0 mV
+     * - pad, with M8, M9 and V8 at 40% resistance
+       - 19.9 mV
+     * - pad, with M6 at half resistance
+       - 17.1 mV
+
+  With the pads, the top's own cells see at most 10.5 mV (1.5%), and the worst drop is at the
+  partitions. The solver takes each partition's current in where the line through the
+  partition's centre crosses its M6 supply straps, so the current runs along those straps to
+  the nearest M7 strap, and the top's M7 strap on that line carries the partition's whole
+  current. The pad sources describe the bumps as they are and stay; the grid is unchanged.
