@@ -64,9 +64,11 @@ build/grid_memory/3_scan.odb: $(call hashes,build/grid_memory/3_place.odb $(GRID
 build/grid_memory/4_clock.odb: $(call hashes,build/grid_memory/3_scan.odb $(GRID_MEMORY_BACKEND) flow/grid_memory/clock.tcl $(GRID_MEMORY_VIEWS))
 	$(OPENROAD) flow/grid_memory/clock.tcl 2>&1 | tee build/grid_memory/4_clock.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
+# Global route and repair in one session, then hold repair in a second one
 build/grid_memory/5_1_global.odb build/grid_memory/5_1_global.rpt &: $(call hashes,build/grid_memory/4_clock.odb $(GRID_MEMORY_BACKEND) \
-    flow/grid_memory/global_route.tcl $(GRID_MEMORY_VIEWS))
+    flow/grid_memory/global_route.tcl flow/grid_memory/global_route_hold.tcl $(GRID_MEMORY_VIEWS))
 	$(OPENROAD) flow/grid_memory/global_route.tcl 2>&1 | tee build/grid_memory/5_1_global.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
+	$(OPENROAD) flow/grid_memory/global_route_hold.tcl 2>&1 | tee build/grid_memory/5_1_global_hold.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
 # The top's detailed route runs at 12 threads, the rest of the flow at four.
 # The top's timing still misses by hundreds of picoseconds at global route, where the clock

@@ -605,3 +605,19 @@ proc congestion_count {file} {
   close $channel
   return $count
 }
+
+# Leave each partition two M6 tracks in three where its abstract does not block them
+# An abstract from a placed partition has no M6 wiring yet. One from its final layout blocks
+# its own wires, and needs no adjustment.
+proc keep_partition_m6_tracks {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [partition_blocks_layer $master M6]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set outline [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    set_global_routing_region_adjustment $outline -layer M6 -adjustment 0.67
+    step "grid_memory: [$inst getName] has no M6 obstruction, two M6 tracks in three kept back over it"
+  }
+}

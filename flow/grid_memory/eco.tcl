@@ -6,9 +6,10 @@ source flow/grid_memory/setup.tcl
 source flow/grid_memory/backend.tcl
 
 # Rounds of repair at most
-# None by default. A round's incremental global route of the changed nets does not finish
-# in the crowded band over the transfer unit, so the stage extracts and reports the routed
-# layout only. ECO_ROUNDS asks for rounds.
+# None by default, so the stage extracts and reports the routed layout only. A round's
+# detailed route would start among the violations that the router leaves in the crowded band
+# over the transfer unit, and its run time there has not been measured. ECO_ROUNDS asks for
+# rounds.
 set rounds 0
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
@@ -53,7 +54,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set changed [legalize_changed_cells $cells_before]
   set unrouted [unroute_changed_nets $nets_before]
   step "grid_memory: $changed cells new or moved, $unrouted nets to route again"
-  global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
+  global_route -end_incremental -allow_congestion
   global_connect
   detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
   step "grid_memory: [detailed_route_num_drvs] routing violations"

@@ -4,7 +4,6 @@ source flow/lib.tcl
 source flow/backend.tcl
 source flow/grid_memory/setup.tcl
 source flow/grid_memory/backend.tcl
-set report_file $build_dir/5_1_global.rpt
 
 # Read the clock tree at the slow, typical and fast corners
 step "grid_memory: reading the clock tree"
@@ -41,21 +40,7 @@ foreach inst [$block getInsts] {
 }
 
 # Leave each partition two M6 tracks in three where its abstract does not block them
-# An abstract from a placed partition has no M6 wiring yet. One from its final layout
-# blocks its own wires, and needs no adjustment.
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  if {[partition_blocks_layer $master M6]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set outline [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-  set_global_routing_region_adjustment $outline -layer M6 -adjustment 0.67
-  step "grid_memory: [$inst getName] has no M6 obstruction, two M6 tracks in three kept back over it"
-}
+keep_partition_m6_tracks
 
 # Take the tree's non-default rule off the clock nets
 # With it, the router spends round after round of its extra iterations dropping the rule from
@@ -67,7 +52,7 @@ foreach net [$block getNets] {
 }
 
 # Remove the reports of an earlier run
-file delete $build_dir/5_1_congestion.rpt $build_dir/5_1_congestion_design.rpt $build_dir/5_1_congestion_timing.rpt
+file delete $build_dir/5_1_congestion.rpt $build_dir/5_1_congestion_timing.rpt
 
 # Route, allowing overflow so that its place shows in the congestion report
 step "grid_memory: global route"
@@ -84,11 +69,8 @@ step "grid_memory: $congested congested edges after global route"
 require {$congested <= $overflow_ceiling} "global route leaves $congested congested edges, more than $overflow_ceiling, see $build_dir/5_1_congestion.rpt"
 
 # Repair slew, capacitance and the worst setup paths on the first route's parasitics
-# Hold is left to the clock stage's repair. Hold repair here stops with GRT-0232, since
-# the resizer's own re-route of each changed net refuses the crowded band over the transfer
-# unit, and an incremental route of the changed nets ran for over 50 minutes there. Setup
-# repair works on the worst endpoint only, since a repair of all 453 failing endpoints ran
-# for 20 minutes without finishing its first pass.
+# Setup repair works on the worst endpoint only, since a repair of all 453 failing endpoints
+# ran for 20 minutes without finishing its first pass.
 step "grid_memory: electrical repair"
 repair_design
 step "grid_memory: setup repair"
@@ -102,19 +84,8 @@ step "grid_memory: second global route"
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_1_congestion_timing.rpt -verbose
 
 # Report and save
+# Hold repair follows in a session of its own, in global_route_hold.tcl.
 estimate_parasitics -global_routing
-report_top_arrival {SS TT FF}
-report_corner_slack 5_global_repaired
-report_stage_timing 5_global
-report_design_area
-write_db $build_dir/5_1_global.odb
-step "grid_memory: wrote $build_dir/5_1_global.odb"
-
-# Write the slack that the detailed route waits for
-set channel [open $report_file w]
-puts $channel "# Global route of grid_memory: worst setup slack at SS and hold slack at FF in ps, overflow in edges"
-puts $channel [format "setup %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]]
-puts $channel [format "hold %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]]
-puts $channel "overflow [congestion_count $build_dir/5_1_congestion_timing.rpt]"
-close $channel
-step "grid_memory: wrote $report_file"
+report_corner_slack 5_global_setup
+write_db $build_dir/5_1_global_setup.odb
+step "grid_memory: wrote $build_dir/5_1_global_setup.odb"
