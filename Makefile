@@ -203,13 +203,21 @@ ci: model-check unit-tests function-check ci-place early-bank_tile early-transfe
 signoff: signoff-bank_tile signoff-transfer_unit signoff-grid_memory
 	$(MAKE) own-scripts
 
+# Every script runs even after another fails, and the target fails at the end.
+OWN_SCRIPTS := scripts/reset_four_state \
+  "openroad -exit -no_init -no_splash scripts/slvt_share.tcl" \
+  "sta -no_splash -exit scripts/flat_timing.tcl" \
+  "openroad -exit -no_init -no_splash scripts/clock_slew.tcl" \
+  scripts/scan_flush \
+  "$(MAKE) check-floorplan"
+
 own-scripts:
-	scripts/reset_four_state
-	openroad -exit -no_init -no_splash scripts/slvt_share.tcl
-	sta -no_splash -exit scripts/flat_timing.tcl
-	openroad -exit -no_init -no_splash scripts/clock_slew.tcl
-	scripts/scan_flush
-	$(MAKE) check-floorplan
+	@failed=""; for script in $(OWN_SCRIPTS); do \
+	  echo "own-scripts: $$script"; \
+	  $$script || failed="$$failed\n  $$script"; \
+	done; \
+	if [ -n "$$failed" ]; then echo -e "own-scripts: FAIL in$$failed"; exit 1; fi; \
+	echo "own-scripts: PASS"
 
 # Remove the stage databases, keeping the checksums of sources
 .PHONY: clean

@@ -158,7 +158,44 @@ Run table
      - -192.3
      - 3,880 edges
      - 1,621
-     - 87,004 die
+     - 98,287 die
+   * - 1225-grid_memory-clock-b
+     - ``76af4e6``
+     - clock tree
+     - -9.8
+     - -21.4
+     - +8.4
+     - not routed
+     - not routed
+     - not kept
+   * - 1225-grid_memory-global-route-b
+     - ``76af4e6``
+     - global route, repaired
+     - -241.8
+     - -13,509
+     - -106.1
+     - 3,605 edges
+     - not routed
+     - not kept
+   * - 1225-grid_memory-global-route-hold
+     - ``e8e7c76``
+     - global route, hold repaired
+     - -242.2
+     - -13,519
+     - -1.8
+     - 3,605 edges
+     - not routed
+     - not kept
+   * - 1225-grid_memory-route-b
+     - ``76af4e6``
+     - detailed route, stopped in the second iteration
+     - not timed
+     - not timed
+     - not timed
+     - 3,605 edges
+     - 12,747 after the first iteration
+     - not kept
+
 
 Function runs
 =============
@@ -404,3 +441,71 @@ Records
   partition's centre crosses its M6 supply straps, so the current runs along those straps to
   the nearest M7 strap, and the top's M7 strap on that line carries the partition's whole
   current. The pad sources describe the bumps as they are and stay; the grid is unchanged.
+
+1225-grid_memory-clock-b and -global-route-b
+  The top was built again by make from its placement, with chain 0's scan ports on the
+  fabric clock and the clock wires buffered beyond 60 µm. After the tree the registers'
+  clock arrived at 531.3 ps mean at SS with 74.5 ps of skew (port registers 38.1 ps), and
+  setup and hold missed by 9.8 ps and met by 8.4 ps. The first global route left 3,588
+  congested edges at -559.3 ps setup and -90.4 ps hold. Electrical repair and the repair of
+  the worst setup endpoint, then a second route from the start, gave -241.8 ps and
+  -106.1 ps with 3,605 congested edges, in 22 minutes for the stage. The clock skew at the
+  registers had grown to 221.3 ps (505.0 to 726.2 ps), since the clock nets still detour
+  round the crowded band.
+
+  ============================================= ===========
+  worst setup endpoints at global route          slack (ps)
+  ============================================= ===========
+  ``broadcast.write_address[1]`` to tile 1       -241.8
+  ``scan_in[60]`` to tile 1's scan input         -212.2
+  ``broadcast.write_data[2]`` to tile 0          -171.9
+  tile 0's ``scan_out[9]`` to ``scan_out[27]``   -142.2
+  grid-out read pointer to the port word         -131.5
+  ============================================= ===========
+
+1225-grid_memory-global-route-hold
+  Hold repair on that global route, in a session of its own that read the routes from the
+  database, took hold from -106.1 to -1.8 ps in five minutes, inside an incremental route
+  that allows congestion, and left setup at -242.2 ps. The same repair in the session that
+  had routed the design was still in its first pass after 30 minutes and was stopped. A full
+  setup repair of all failing endpoints in the same incremental mode stopped with GRT-0232.
+  The global-route stage now ends with this hold repair in a second session. The top routed
+  in this session (1225-grid_memory-route-b) was routed before the change, from the global
+  route without hold repair.
+
+1225-grid_memory-route-b
+  The detailed route of the repaired global route (1225-grid_memory-global-route-b) ran on
+  12 threads. Its first iteration took 96 minutes, with 6 hours 20 minutes of CPU time, so
+  only about four threads were busy on average, and left 12,747 violations. The second
+  iteration had reached 30% (8,615 violations) after 26 minutes when the run was stopped, so
+  that the session could end with a full sign-off run. At that pace the four iterations of
+  the route stage take about four hours. The worker regions in the crowded band over the
+  transfer unit hold the other threads up, so the band decides the top's routing time as
+  well as its timing. The layout signed off in this session is therefore still the one of
+  1225-grid_memory-route, from ``740b752``, judged with the current constraints and bump
+  sources.
+
+1225-grid_memory-signoff
+  The top's sign-off ran in one piece (``signoff run signoff/grid_memory.toml -j 12
+  --record``, about 17 minutes) on the layout of 1225-grid_memory-route, with the constraints
+  and bump sources of ``e8e7c76``, and wrote the top's row of ``runs/signoff.csv``. Twenty
+  checks pass, among them crossings, constrained, sdc, structure, equiv, gatesim and the
+  bench. Slack, clocks, electrical, routing, drc, lvs and ir stay open with the same layout
+  figures as before, mutants stays on the Verilator fault, and levels reads the partitions'
+  open runs. With chain 0's scan ports on the fabric clock, the shift mode's setup misses of
+  3.77 ns into and 3.34 ns out of that chain are gone. With the bumps as 16 µm pads, the IR
+  drop is 3.59% on VDD and 4.66% on VSS, against 5.41% and 5.04% at single points.
+
+  The project's own scripts ran on the same layouts. The reset check, the SLVT share (0.6% in
+  the bank tile, 0.5% in the transfer unit, and 6.1% at the top, read from its newer global
+  route database), the clock slew script (no SDC limit to measure), the scan flush of all 24,
+  30 and 144 chains and the floorplan rules (26) pass. Flat timing fails as below.
+
+  ====== ====== ============ ============ ===========
+  mode   corner setup (ps)   hold (ps)    result
+  ====== ====== ============ ============ ===========
+  func   SS     -897.4       -146.4       FAIL
+  func   FF     -534.7       -201.4       FAIL
+  shift  SS     +201.6       -146.4       FAIL
+  shift  FF     +440.9       -201.4       FAIL
+  ====== ====== ============ ============ ===========
