@@ -492,7 +492,7 @@ Records
   checks pass, among them crossings, constrained, sdc, structure, equiv, gatesim and the
   bench. Slack, clocks, electrical, routing, drc, lvs and ir stay open with the same layout
   figures as before, mutants stays on the Verilator fault, and levels reads the partitions'
-  open runs. With chain 0's scan ports on the fabric clock, the shift mode's setup misses of
+  open runs. The run failed only record, on a pending row for the missing top record that it had just written; with that row removed, a second run ended SIGNOFF OPEN with 21 checks passing. With chain 0's scan ports on the fabric clock, the shift mode's setup misses of
   3.77 ns into and 3.34 ns out of that chain are gone. With the bumps as 16 µm pads, the IR
   drop is 3.59% on VDD and 4.66% on VSS, against 5.41% and 5.04% at single points.
 
