@@ -469,19 +469,19 @@ Records
   that allows congestion, and left setup at -242.2 ps. The same repair in the session that
   had routed the design was still in its first pass after 30 minutes and was stopped. A full
   setup repair of all failing endpoints in the same incremental mode stopped with GRT-0232.
-  The global-route stage now ends with this hold repair in a second session. The top routed
-  in this session (1225-grid_memory-route-b) was routed before the change, from the global
-  route without hold repair.
+  The global-route stage now ends with this hold repair in a second session. The detailed
+  route of 1225-grid_memory-route-b started before the change, from the global route without
+  hold repair.
 
 1225-grid_memory-route-b
   The detailed route of the repaired global route (1225-grid_memory-global-route-b) ran on
   12 threads. Its first iteration took 96 minutes, with 6 hours 20 minutes of CPU time, so
   only about four threads were busy on average, and left 12,747 violations. The second
   iteration had reached 30% (8,615 violations) after 26 minutes when the run was stopped, so
-  that the session could end with a full sign-off run. At that pace the four iterations of
-  the route stage take about four hours. The worker regions in the crowded band over the
-  transfer unit hold the other threads up, so the band decides the top's routing time as
-  well as its timing. The layout signed off in this session is therefore still the one of
+  that a full sign-off run could follow. At that pace the four iterations of
+  the route stage take about four hours. Most threads waited while a few worker regions were
+  routed, most likely those in the crowded band over the transfer unit, so the band seems to
+  decide the top's routing time as well as its timing. The layout under sign-off is therefore still the one of
   1225-grid_memory-route, from ``740b752``, judged with the current constraints and bump
   sources.
 
