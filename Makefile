@@ -5,8 +5,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 # Tools, each pinned to four threads so that runs repeat exactly
+# A partition's detailed route and ECO run at six threads, also pinned.
 THREADS := 4
+ROUTE_THREADS := 6
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
+ROUTE_OPENROAD := openroad -threads $(ROUTE_THREADS) -no_splash -exit
 YOSYS := yosys -q
 
 # RTL of each level, packages first
@@ -79,11 +82,11 @@ build/$(1)/5_1_global.odb: $$(call hashes,build/$(1)/4_clock.odb $$(call BACKEND
 
 build/$(1)/5_route.odb: $$(call hashes,build/$(1)/5_1_global.odb $$(call BACKEND_SETUP,$(1)) \
     flow/$(1)/route.tcl flow/partition/route.tcl)
-	$$(OPENROAD) flow/$(1)/route.tcl 2>&1 | tee build/$(1)/5_route.log | grep --line-buffered -E $$(STAGE_GREP)
+	$$(ROUTE_OPENROAD) flow/$(1)/route.tcl 2>&1 | tee build/$(1)/5_route.log | grep --line-buffered -E $$(STAGE_GREP)
 
 build/$(1)/5_eco.odb: $$(call hashes,build/$(1)/5_route.odb $$(call BACKEND_SETUP,$(1)) \
     flow/$(1)/eco.tcl flow/partition/eco.tcl constraints/$(1).flow.sdc)
-	$$(OPENROAD) flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco.log | grep --line-buffered -E $$(STAGE_GREP)
+	$$(ROUTE_OPENROAD) flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco.log | grep --line-buffered -E $$(STAGE_GREP)
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: \
     $$(call hashes,build/$(1)/5_eco.odb $$(call BACKEND_SETUP,$(1)) \
@@ -196,6 +199,10 @@ ci: model-check unit-tests function-check ci-place early-bank_tile early-transfe
 
 # Top level rules
 -include flow/grid_memory.mk
+
+# Hand-off views and the project's own checks
+-include flow/views.mk
+-include flow/checks.mk
 
 # Every level from the RTL to GDS, the sign-off command at every level, then the project's own
 # sign-off scripts, which read the sign-off runs' netlists and parasitics

@@ -653,8 +653,8 @@ proc swap_late_paths_to_slvt {scene margin} {
       if {[$pin is_top_level_port]} {
         continue
       }
-      set name [get_full_name [$pin instance]]
-      set inst [$block findInst $name]
+      # Map through the timer, since findInst misses names with escaped brackets
+      set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL" || [$inst isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
         continue
       }
@@ -680,7 +680,7 @@ proc restore_early_path_cells {swapped scene} {
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
       if {![$pin is_top_level_port]} {
-        dict set early [get_full_name [$pin instance]] 1
+        dict set early [[sta::sta_to_db_inst [$pin instance]] getName] 1
       }
     }
   }
@@ -712,12 +712,13 @@ proc swap_slow_drivers_to_slvt {scene report_file} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      if {![$driver is_top_level_port]} {
+        dict set drivers [sta::sta_to_db_inst [$driver instance]] 1
+      }
     }
   }
   close $channel
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
+  foreach inst [dict keys $drivers] {
     if {$inst eq "NULL" || [$inst isBlock]} {
       continue
     }

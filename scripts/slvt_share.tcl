@@ -20,23 +20,23 @@ proc fail {message} {
   set failed 1
 }
 
-# Order files by time, newest first
-proc newer {first second} {
-  return [expr {[file mtime $second] - [file mtime $first]}]
-}
-
-# Find a level's latest stage database, or else its synthesized netlist
+# Find the database that a level's sign-off configuration names
+# Each level is read from the layout under sign-off, never from the newest file by date, so
+# that a later trial stage in the build folder cannot stand in for the final layout.
 proc level_source {level} {
   global sources
   if {[dict exists $sources $level]} {
     return [dict get $sources $level]
   }
-  set databases [glob -nocomplain build/$level/\[0-9\]_*.odb]
-  if {[llength $databases]} {
-    return [lindex [lsort -command newer $databases] 0]
+  set configuration signoff/$level.toml
+  if {![file exists $configuration]} {
+    return ""
   }
-  if {[file exists build/$level/1_synth.v]} {
-    return build/$level/1_synth.v
+  set channel [open $configuration]
+  set text [read $channel]
+  close $channel
+  if {[regexp -line {^\s*odb\s*=\s*"([^"]+)"} $text -> file]} {
+    return $file
   }
   return ""
 }
@@ -95,7 +95,7 @@ set rows {}
 foreach level $levels {
   set file [level_source $level]
   if {$file eq "" || ![file exists $file]} {
-    fail "$level has no database or netlist under build/$level"
+    fail "$level has no database under sign-off (signoff/$level.toml names [expr {$file eq {} ? {none} : $file}])"
     continue
   }
   puts "slvt_share: reading $level from $file"

@@ -32,3 +32,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at the 52% starting utilization: 141.120 x 127.104 um
+[[goal]]
+figure = "die_area_um2"
+max = 18000

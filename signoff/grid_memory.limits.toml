@@ -88,3 +88,8 @@ max = 10
 [[goal]]
 figure = "bench_max_remote_read_spread_cycles"
 max = 0
+
+# die from the partitions' outlines, channels of at most 12 um and the margins
+[[goal]]
+figure = "die_area_um2"
+max = 98300

@@ -40,9 +40,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Split the leaves that drive slow clock edges
-# The limit keeps 10 ps for the legalization after timing repair.
-for {set pass 1} {$pass <= 2} {incr pass} {
-  set count [split_slow_clock_leaves TT [expr {$clock_slew_limit - 10}]]
+# The limit keeps 20 ps for legalization and the routed wire. With 10 ps kept, six register
+# clock pins of the bank tile ended at 72 ps after detailed routing.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set count [split_slow_clock_leaves TT [expr {$clock_slew_limit - 20}]]
   step "$design: pass $pass, $count clock leaves split for slew"
   if {$count == 0} {
     break
