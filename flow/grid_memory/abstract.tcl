@@ -187,6 +187,70 @@ proc replace_m6_obstructions {file shapes} {
   return $removed
 }
 
+# M6 obstructions over the partition's own tracks, whole width, in database units
+# Each pair of neighbouring own tracks becomes one rectangle as wide as the wire on each, so
+# that the top's reserved track between them stays open with the layer's spacing on each side.
+# A track under a partition supply pin on M6 is obstructed only beyond the pin's ends, since
+# the pin stops 1.08 um short of each edge.
+proc own_track_obstructions {own_tracks width die supply_pins} {
+  set half [expr {$width / 2}]
+  set shapes {}
+  set start ""
+  set previous ""
+  foreach track [concat $own_tracks [list ""]] {
+    set pin ""
+    if {$track ne ""} {
+      if {$track - $half < [$die yMin] || $track + $half > [$die yMax]} {
+        continue
+      }
+      foreach candidate $supply_pins {
+        lassign $candidate low high
+        if {$track - $half >= $low && $track + $half <= $high} {
+          set pin $candidate
+        }
+      }
+    }
+    if {$previous ne "" && ($track eq "" || $pin ne "" || $track - $previous > 2 * $width + 1)} {
+      lappend shapes [list [$die xMin] [expr {$start - $half}] [$die xMax] [expr {$previous + $half}]]
+      set start ""
+      set previous ""
+    }
+    if {$pin ne ""} {
+      lassign $pin - - left right
+      if {$left > [$die xMin]} {
+        lappend shapes [list [$die xMin] [expr {$track - $half}] $left [expr {$track + $half}]]
+      }
+      if {$right < [$die xMax]} {
+        lappend shapes [list $right [expr {$track - $half}] [$die xMax] [expr {$track + $half}]]
+      }
+      continue
+    }
+    if {$track ne "" && $start eq ""} {
+      set start $track
+    }
+    set previous $track
+  }
+  return $shapes
+}
+
+# Partition supply pins on M6, as y and x extents in database units
+proc supply_pin_bands {} {
+  set bands {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+          lappend bands [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  }
+  return $bands
+}
+
 # Find the partition's own M6 tracks
 set m6 [$tech findLayer M6]
 set own_tracks [lsort -integer -unique [[$block findTrackGrid $m6] getGridY]]
@@ -211,28 +275,34 @@ set reserved_pitch [expr {[lindex $reserved 1] - $reserved_offset}]
 
 # Write the abstract
 # The partition's own abstract from its views is taken as it stands once it exists, so that the
-# top is built with the LEF that its sign-off names, but with its M6 obstructions made exact.
+# top is built with the LEF that its sign-off names. Otherwise the abstract comes from the
+# latest database.
 file mkdir $top_abstract_dir
 set views_lef $build_dir/views/$partition.lef
 if {$stage eq "6_final" && [file exists $views_lef]} {
   set dropped [copy_abstract $views_lef $lef_file]
   step "$partition: copied $views_lef to $lef_file, less $dropped obstructions inside its pins"
-
-  # Make the M6 obstructions exact, once no partition shape lies on the top's M6 tracks
-  # A top wire on its track keeps the layer's spacing, 32 nm, from the bands' edges.
-  require {[$die xMin] == 0 && [$die yMin] == 0} "$partition outline does not start at the origin"
-  set bands [list $reserved_offset $reserved_pitch [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]]
-  set shapes [partition_m6_shapes]
-  lassign [reserved_band_shapes $shapes $bands] total inside
-  step "$partition: $inside of $total M6 shapes lie in the bands of the top's M6 tracks"
-  require {[llength $shapes] > 0} "$partition has no M6 wires"
-  require {$inside == 0} "$partition has $inside M6 shapes on the top's M6 tracks"
-  set removed [replace_m6_obstructions $lef_file $shapes]
-  step "$partition: replaced $removed M6 obstructions by [llength $shapes] M6 wires and via pads"
 } else {
   write_abstract_lef $lef_file
   step "$partition: wrote $lef_file"
 }
+
+# Check that no partition M6 shape lies on the top's M6 tracks
+# A top wire on its track keeps the layer's spacing, 32 nm, from the bands' edges.
+require {[$die xMin] == 0 && [$die yMin] == 0} "$partition outline does not start at the origin"
+set bands [list $reserved_offset $reserved_pitch [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]]
+set shapes [partition_m6_shapes]
+lassign [reserved_band_shapes $shapes $bands] total inside
+step "$partition: $inside of $total M6 shapes lie in the bands of the top's M6 tracks"
+require {$inside == 0} "$partition has $inside M6 shapes on the top's M6 tracks"
+
+# Obstruct every own M6 track over the whole width, used or not
+# The top then routes over the partition only on its reserved M6 tracks and on M7, so that a
+# later partition change on its own tracks cannot short a top wire.
+set obstructions [own_track_obstructions $own_tracks [$m6 getWidth] $die [supply_pin_bands]]
+require {[llength $obstructions] > 0} "$partition gives no M6 track obstructions"
+set removed [replace_m6_obstructions $lef_file $obstructions]
+step "$partition: replaced $removed M6 obstructions by [llength $obstructions] over its own M6 tracks, [llength $reserved] top tracks open"
 
 # Collect signal ports with their widths
 set widths [dict create]
