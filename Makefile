@@ -189,7 +189,7 @@ function-check:
 
 # Bad inputs of the project's own sign-off scripts
 .PHONY: script-cases
-script-cases: place grid_memory-place
+script-cases: place bank_tile-scan grid_memory-place
 	bash tests/cases/scripts/run.sh
 
 # Checks for continuous integration
@@ -213,6 +213,7 @@ signoff: signoff-bank_tile signoff-transfer_unit signoff-grid_memory
 # Every script runs even after another fails, and the target fails at the end.
 OWN_SCRIPTS := scripts/reset_four_state \
   "openroad -exit -no_init -no_splash scripts/slvt_share.tcl" \
+  "openroad -exit -no_init -no_splash scripts/check_scan_paths.tcl" \
   "sta -no_splash -exit scripts/flat_timing.tcl" \
   "openroad -exit -no_init -no_splash scripts/clock_slew.tcl" \
   scripts/scan_flush \

@@ -90,6 +90,17 @@ set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[0]}]
 
+# Scan chain paths, false in functional mode
+# With scan_enable held at 0, every scan flop passes its functional input, so no data moves
+# from a scan_in port into the design, and a scan_out port shows only a chain end's state,
+# which nothing outside reads in this mode. The partitions' timing views keep their scan arcs,
+# which the case analysis cannot reach inside a view. scripts/check_scan_paths.tcl proves on
+# each level's final netlist that the scan_in ports reach only scan inputs, that every scan
+# enable is driven from scan_enable alone, and that the scan_out ports are driven only by chain
+# ends. The shift mode times every scan path at 100 MHz.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to [get_ports {scan_out[*]}]
+
 # Constant partition output
 # The transfer unit's lane 0 always reads pair 0, so synthesis ties request_select[0] low and
 # the unit's timing view gives the pin no arc. The case analysis states the constant for the

@@ -54,6 +54,36 @@ check scan_stitched PASS scripts/scan_flush --name stitched build/scripts/scan_c
 check scan_no_chains FAIL scripts/scan_flush --name no_chains build/scripts/scan_chains/no_chains.v
 check scan_broken_chain FAIL scripts/scan_flush --name broken build/scripts/scan_chains/broken.v
 
+# Scan paths of the bank tile's scan stage, and of a copy with three damaged scan paths
+# The scan stage holds the stitched chains and the port buffers, and continuous integration
+# builds it.
+bank_tile_odb=build/bank_tile/3_scan.odb
+expected=$build/bank_tile_damaged_scan.expected
+rm -f "$build/bank_tile_damaged_scan.odb" "$expected"
+if [ -n "$bank_tile_odb" ] && [ -f "$bank_tile_odb" ] && \
+    env SCAN_PATHS_DAMAGE_SOURCE="$bank_tile_odb" SCAN_PATHS_DAMAGE_OUTPUT="$build/bank_tile_damaged_scan.odb" \
+    openroad -exit -no_init -no_splash tests/cases/scan_paths/damage_scan_paths.tcl > "$build/scan_paths_damage.log" 2>&1; then
+  check scan_paths_bank_tile PASS env SCAN_PATHS_SOURCES="bank_tile $bank_tile_odb" \
+    openroad -exit -no_init -no_splash scripts/check_scan_paths.tcl
+  check scan_paths_damaged FAIL env SCAN_PATHS_SOURCES="bank_tile $build/bank_tile_damaged_scan.odb" \
+    openroad -exit -no_init -no_splash scripts/check_scan_paths.tcl
+
+  # Check that the check names each of the three faults
+  if [ ! -f "$expected" ] || [ "$(grep -c . "$expected")" -ne 3 ]; then
+    echo "cases: scan_paths_damaged has no list of its three faults in $expected"
+    failed=1
+  fi
+  while read -r line; do
+    if ! grep -q -F "$line" "$build/scan_paths_damaged.log"; then
+      echo "cases: scan_paths_damaged does not name the fault '$line'"
+      failed=1
+    fi
+  done < "$expected"
+else
+  echo "cases: scan_paths_damaged cannot run without the bank tile's scan stage database, see $build/scan_paths_damage.log"
+  failed=1
+fi
+
 # Flat timing of the placed levels with an 88.9 ps core clock
 check flat_timing_short_period FAIL env FLAT_TIMING_SOURCE=placed FLAT_TIMING_SDC_DIR=$cases/flat_timing_short_period \
   sta -no_splash -exit scripts/flat_timing.tcl
