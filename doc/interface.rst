@@ -442,3 +442,28 @@ clock's period outside the block in functional mode and 4 ns in shift.
 [113:90]                            tile 3
 [143:114]                           transfer unit
 =================================== ======================
+
+Pin places
+==========
+
+Every signal pin is on the die edge that faces the logic behind it. The pin order table gives
+each pin's edge, layer, position and order along the edge from the final layout, and you write
+it again with ``make pin-order``.
+
+==================================== ========= ============================================================
+pins                                 die edge  place
+==================================== ========= ============================================================
+``grid_in_*``                        west      within the height of the channel above the transfer unit
+``grid_out_*``                       east      within the height of the channel above the transfer unit
+``ahb_*``, ``ahb_hresetn``           south     near the centre
+``core_clk``, ``fabric_clk``         south     near the centre
+``core_rst_n``                       south     near the centre
+``scan_enable``, ``test_mode``       south     near the centre
+``scan_in``, ``scan_out`` [17:0]     south     near the centre
+``scan_in``, ``scan_out`` [143:114]  south     near the centre, under the transfer unit's own scan pins
+``scan_in``, ``scan_out`` [113:18]   west      tiles 0 and 3, at the height of the tile's own scan pins
+                                     or east   tiles 1 and 2, at the height of the tile's own scan pins
+==================================== ========= ============================================================
+
+The supplies ``VDD`` and ``VSS`` have no edge pins. You reach them on the M8 and M9 straps
+over the whole die.

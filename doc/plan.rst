@@ -678,122 +678,123 @@ outline (µm)                        138 x 124          25 x 260
 
 A ``fakeram_256x128`` is 16.72 x 84 µm and a ``fakeregfile_64x64`` is 8.36 x 28 µm.
 
-The transfer unit is a vertical strip down the middle of the die. At 55% it has about a third
-of a tile's area, and any squarer shape would leave a gap between tiles far wider than 12 µm.
-The die follows from the partitions, the channels and the margins.
+The transfer unit is a horizontal strip along the south side of the die, under the two south
+tiles, as wide as both tile columns and the channel between them. All four tiles then face one
+vertical channel, and no tile-to-tile wire crosses a partition. An earlier floorplan put the
+unit in a vertical strip down the middle of the die. Every east-west crossbar wire then
+crossed the unit on the top's M6 tracks, and that band stayed congested after every placement
+and abstract fix. The run records keep that floorplan's runs.
 
 ========================== =============================================== =============
 dimension                  derivation                                      size (µm)
 ========================== =============================================== =============
-die width                  two tiles, two channels and the transfer unit,  325
-                           2 x 138 + 2 x 12 + 25
-die height                 two tiles, one channel and two margins,         272
-                           2 x 124 + 12 + 2 x 6
-transfer unit height       die height less the two margins                 260
-aspect                     325 / 272                                       1.19
+die width                  the transfer unit's width, two tiles and the    294.192
+                           channel between them
+die height                 unit, two tiles, two channels and two margins,  327.184
+                           39.168 + 2 x 127.104 + 2 x 11.904 + 6 + 4
+aspect                     327.184 / 294.192                               1.11
+die area                   at most 98,300 µm²                              96,252
 ========================== =============================================== =============
 
-The aspect is within the limit of 1.3, and no gap between partitions is wider than 12 µm.
+The unit's width is a whole number of sites, 5,448, since the strip spans the top's rows and
+the placer refuses an instance wider than the rows. That leaves 11.952 µm between the tile
+columns. The channels between the tile rows and between the unit and the south tiles are
+11.904 µm, the widest multiple of the top's reserved M6 pitch (0.192 µm) within 12 µm, so that
+the unit and both tile rows share one pattern of top tracks.
 
-========================= ================ ============== ===============================================
-object                    origin (µm)      orientation    place
-========================= ================ ============== ===============================================
-tile 0                    (0, 6)           R0             south-west
-tile 1                    (187, 6)         MY             south-east
-tile 2                    (187, 142)       R180           north-east
-tile 3                    (0, 142)         MX             north-west
-transfer unit             (150, 6)         R0             vertical strip in the middle
-vertical channels         x 138 to 150,    none           beside the transfer unit, full height
-                          x 175 to 187
-horizontal channels       y 130 to 142     none           between the tile rows on each side
-margins                   y 0 to 6,        none           along the south and north edges
-                          y 266 to 272
-========================= ================ ============== ===============================================
+========================= ======================= ============== ============================================
+object                    origin (µm)             orientation    place
+========================= ======================= ============== ============================================
+transfer unit             (0, 6.000)              R0             strip along the south margin
+tile 0                    (0, 57.072)             R0             south-west
+tile 1                    (153.072, 57.072)       MY             south-east
+tile 2                    (153.072, 196.080)      R180           north-east
+tile 3                    (0, 196.080)            MX             north-west
+column channel            x 141.120 to 153.072    none           between the tile columns, the crossbar
+row channel               y 184.176 to 196.080    none           between the tile rows, the crossbar's middle
+unit channel              y 45.168 to 57.072      none           grid-in, the grid-out store and port
+south margin              y 0 to 6.000            none           AHB slave, crossing, reset synchronisers
+north margin              y 323.184 to 327.184    none           tile scan port buffers and taps
+========================= ======================= ============== ============================================
 
-The origins are first estimates. The floorplan scripts set the exact origins and sizes so that
-every copy, flipped or not, keeps its pins and its reserved M6 tracks on the top's routing
-tracks.
-
-The synthesis and floorplan scripts then set the sizes below. The transfer unit came out at
-about one and a half times its estimate, mostly in the restriction's column store and the
-pipelined adders, so its strip is wider than planned. The gaps keep their planned widths,
-apart from the channel between the tile rows, which is 10.752 µm so that the tile rows span the
-transfer unit's height. The south margin keeps its 6 µm. The north margin is 10 µm, because it
-holds the grid-out store (see below).
+The floorplan scripts set these origins so that every copy, flipped or not, keeps its pins and
+its reserved M6 tracks on the top's routing tracks.
 
 =================================== ==================== ==================== ====================
 quantity                            ``bank_tile``        ``transfer_unit``    ``grid_memory``
 =================================== ==================== ==================== ====================
 cells after synthesis               21,747               33,947               14,229 own
 flops                               4,470                7,672                4,677 own
-outline (µm)                        141.120 x 127.104    43.584 x 264.960     349.824 x 280.960
-utilisation after placement         51.7%                53.7%                in the channels
-origin in the top (µm)              tiles 0 and 3 at     (153.120, 6.000)     die
-                                    x 0, tiles 1 and 2
-                                    at x 208.704, rows
-                                    at y 6.000 and
-                                    143.856
+outline (µm)                        141.120 x 127.104    294.192 x 39.168     294.192 x 327.184
+utilisation at floorplan            51%                  52.9%                in the channels
 =================================== ==================== ==================== ====================
 
 The utilisation counts every flop at the scan flop's area, as the floorplan rule check does.
-The die's aspect is 1.245.
 
 Inside a tile, the four macros stand in a row along the outer edge (south in tile 0's own
 coordinates), in R0 or MY and never rotated, each with its own pin-access channel of at least
-10 µm on its pin side. The row takes 4 x (16.72 + 10) = 107 µm of the 138 µm width and 84 µm of
-the 124 µm height. The stencil datapath and the row buffer sit in the remaining L-shaped area of
-about 8,100 µm² between the macros and the inner edge, which puts the tile's 3,100 µm² of cells
-at about 40% local density. Every crossbar pin and the clock pin are on the inner edge (east in
-tile 0), on M4, near the horizontal channel. With the orientations above, the four tiles' pins
-meet beside the middle of the transfer unit, whose crossbar pins are on its west and east edges
-at mid-height. Its two register files sit near its middle.
+10 µm on its pin side. Every crossbar pin and the clock pin are on the inner edge (east in
+tile 0), on M4, within 68 µm of the inner corner. With the orientations above, all four tiles'
+crossbar pins line the column channel around the row channel, from y 138 to 242 µm.
 
-The top's own cells, about 12,000, go into the channels and margins, which have about
-13,400 µm². The crossbar registers sit in the two vertical channels near mid-height, the grid-in
-port at the west mouth of the horizontal channel, the grid-out port at its east mouth, and the
-AHB slave, the clock roots and the reset synchronisers in the south margin near the centre.
+The transfer unit's 320 crossbar pins are on its north edge on M5, from x 124.0 to 170.1 µm,
+facing the column channel's south mouth. Its grid-in stream pins are at the west end of the
+north edge, beside the top's grid-in skid, and its grid-out stream pins east of the crossbar
+pins. Its clock, reset, test, configuration, report and scan pins are on its south edge near
+the centre, facing the south margin. Its two register files stand either side of the middle,
+each with its pins facing away from the middle into a 10.16 µm channel.
 
-The grid-out store (16 entries of 128 bits) and its read mux sit in the north margin. In the
-east vertical channel, their 2,048 wires between the entries and the read mux took the tracks
-that the crossbar needs, and the first global route of the top overflowed on 163,004 edges,
-most of them over the transfer unit and the east tiles. In the margin only the 128 write bits
-from the transfer unit and the 128 read-mux outputs to the grid-out port register leave the
-store. The crossbar cells are spread over their channels at a placement density of 0.4, so that
-their east-west wires cross the transfer unit over the whole height of the crossbar pins rather
-than within about 100 µm of it.
+The top's own cells go into the channels and margins. The crossbar is one central switch in the
+column channel and the middle of the row channel, spread along the tiles' pin span, so that
+each bank's return register and the five requesters' return muxes lie near one another. The
+unit channel holds the grid-in port and skid at its west end, the grid-out store (16 entries of
+128 bits) and its read mux along most of its length, and the grid-out port at its east end,
+at about 40% density. The south margin holds the AHB slave, the crossing, the clock roots and
+the reset synchronisers near the centre.
 
 ============= ========= ===========================================================
 interface     die edge  place
 ============= ========= ===========================================================
-grid-in       west      centred on the horizontal channel
-grid-out      east      centred on the horizontal channel
+grid-in       west      within the unit channel's height
+grid-out      east      within the unit channel's height
 AHB-Lite      south     near the centre
 clocks        south     near the centre
 resets        south     near the centre, ``ahb_hresetn`` beside the AHB-Lite pins
-test          nearest   the edge nearest the chain's partition
+test          nearest   tile chains on the edge beside the tile, the top's and the
+                        unit's chains on the south edge near the centre
 ============= ========= ===========================================================
 
 Routing layers
 --------------
 
 Partitions route M1 to M6. Every third M6 track over a partition belongs to the top. The
-partition flow blocks those tracks and its abstract leaves them open. The top routes M1 to M7
-in its own area, and M6 on its tracks and M7 over the partitions. M8 and M9 carry power.
+partition flow leaves those tracks empty, and the abstract that the top reads obstructs every
+other M6 track over the whole partition, used or not, so that a later partition change cannot
+short a top wire. The top routes M1 to M7 in its own area, and M6 on its tracks and M7 over the
+partitions. M8 and M9 carry power.
 
-M6 is horizontal with a 64 nm pitch, so the top has about 5.2 tracks per µm of height over the
-transfer unit. The crossbar's east-west wires cross the transfer unit only there. They are the
-far-side banks' return lanes and the requests, about 640 wires, which need about 123 µm of
-height. The crossbar registers and the tile pins are therefore spread over about 130 µm around
-the horizontal channel, and the crossing is the first thing to check in every global route.
+The crossbar's vertical runs need the most tracks. Its smallest north-south cut is about 800
+wires: the 128-bit words and valid bits that each tile row returns to the other row's two
+tiles, about 140 request bits and about 150 write and command bits. About 940 wires pass the
+south tiles' end of the switch, where the transfer unit's crossbar wires join. The column
+channel has about 770 vertical tracks on M3, M5 and M7 before its supply straps and the switch's
+own cells, so the cut also runs on M7 over each tile's inner 20 µm, about 310 tracks a side,
+reached over the top's M6 tracks, about 390 over each tile's 75 µm pin span. The transfer
+unit's wires run straight up on M7 from its pins, and the grid streams stay in the unit channel.
 
 Power grid
 ----------
 
 Partitions have M1 and M2 followpins, M5 straps that also cross the macros and join their M4
 supply pins, and narrow M6 straps between the top's reserved tracks, with their supply pins on
-M6. The top adds M7 straps to the partition pins and M8 and M9 straps over the whole die. The
-block is fed on its M9 straps at the chip's bumps, taken as a 50 µm grid for each supply. Each
-bump is a 16 µm pad, and the IR-drop check feeds every strap of the bump's supply under the pad.
+M6. Over the transfer unit's register files the M5 straps stand every 1.08 µm. The top adds M7
+straps in side-by-side pairs, and M8 and M9 straps over the whole die. The IR-drop check feeds
+a partition's current in at the middle of each of its M6 supply pins, so an M7 pair stands on
+the middle of every partition, and one of those is in the middle of the column channel, where
+the crossbar also draws. M8 pairs stand every 6.25 µm, twice as dense as M9's, since M8 carries
+no signals. The block is fed on its M9 straps at the chip's bumps, taken as a 50 µm grid for
+each supply. Each bump is a 16 µm pad, and the IR-drop check feeds every strap of the bump's
+supply under the pad.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add.
 Each partition may drop 0.8% from its own pins, and the top 2.2% from the bumps to the
@@ -817,8 +818,9 @@ latency spread over all pairs       0 cycles                    0
 SLVT share                          35% of cells at each level  under 20%
 static IR drop                      3% per rail in all          0.8% + 2.2%
 scan chain length                   300 flops                   250
-aspect                              1.3                         1.19
-channel width                       12 µm                       12 µm
+aspect                              1.3                         1.11
+channel width                       12 µm                       11.952 µm
+die area, ``grid_memory``           98,300 µm²                  96,252 µm²
 =================================== =========================== =========================
 
 Port budgets count from the mean clock arrival at the port registers.

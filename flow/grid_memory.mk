@@ -31,22 +31,18 @@ build/grid_memory/2_floorplan.odb: $(call hashes,build/grid_memory/1_synth.v $(G
     flow/grid_memory/floorplan.tcl flow/grid_memory/power.tcl $(GRID_MEMORY_SETUP))
 	$(OPENROAD) flow/grid_memory/floorplan.tcl 2>&1 | tee build/grid_memory/2_floorplan.log | grep --line-buffered -E '^\[[0-9:]+\]|ERROR|FAIL'
 
-# Placement in the channels and margins
+# Placement in the channels and margins, then legalization in a session of its own
 build/grid_memory/3_place.odb: $(call hashes,build/grid_memory/2_floorplan.odb flow/grid_memory/place.tcl \
-    flow/grid_memory/groups.tcl $(GRID_MEMORY_SETUP) constraints/grid_memory.func.sdc \
+    flow/grid_memory/place_legalize.tcl flow/grid_memory/groups.tcl $(GRID_MEMORY_SETUP) constraints/grid_memory.func.sdc \
     $(wildcard $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition)_SS.lib)))
 	$(OPENROAD) flow/grid_memory/place.tcl 2>&1 | tee build/grid_memory/3_place.log | grep --line-buffered -E '^\[[0-9:]+\]|ERROR|FAIL|^ +slack|^worst|^tns|^wns'
+	$(OPENROAD) flow/grid_memory/place_legalize.tcl 2>&1 | tee build/grid_memory/3_place_legalize.log | grep --line-buffered -E '^\[[0-9:]+\]|ERROR|FAIL|^ +slack|^worst|^tns|^wns'
 
-# Global route estimate of the east-west crossing over the transfer unit
-build/grid_memory/crossing.rpt: $(call hashes,build/grid_memory/3_place.odb flow/grid_memory/crossing.tcl $(GRID_MEMORY_SETUP))
-	$(OPENROAD) flow/grid_memory/crossing.tcl 2>&1 | tee build/grid_memory/crossing.log | grep --line-buffered -E '^\[[0-9:]+\]|ERROR|FAIL'
-
-.PHONY: grid_memory-abstracts grid_memory-synth grid_memory-floorplan grid_memory-place grid_memory-crossing
+.PHONY: grid_memory-abstracts grid_memory-synth grid_memory-floorplan grid_memory-place
 grid_memory-abstracts: $(GRID_MEMORY_LEFS)
 grid_memory-synth: build/grid_memory/1_synth.v
 grid_memory-floorplan: build/grid_memory/2_floorplan.odb
 grid_memory-place: build/grid_memory/3_place.odb
-grid_memory-crossing: build/grid_memory/crossing.rpt
 
 # Back-end stages of the top
 # 3_scan.odb with the top's own chains, 4_clock.odb with the trees balanced to the partitions,
@@ -71,15 +67,12 @@ build/grid_memory/5_1_global.odb build/grid_memory/5_1_global.rpt &: $(call hash
 	$(OPENROAD) flow/grid_memory/global_route_hold.tcl 2>&1 | tee build/grid_memory/5_1_global_hold.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
 # The top's detailed route runs at 12 threads, the rest of the flow at four.
-# The top's timing still misses by hundreds of picoseconds at global route, where the clock
-# and data nets detour round the crowded band over the transfer unit. Its floors are lowered
-# so that the route, ECO, GDS and sign-off still run on every build.
+# It starts only from a global route with no overflow and slack above the stage's floors.
 GRID_MEMORY_ROUTE_THREADS := 12
-GRID_MEMORY_ROUTE_FLOORS := ROUTE_SETUP_FLOOR=-1000 ROUTE_HOLD_FLOOR=-500
 
 build/grid_memory/5_route.odb: $(call hashes,build/grid_memory/5_1_global.odb build/grid_memory/5_1_global.rpt $(GRID_MEMORY_BACKEND) \
     flow/grid_memory/route.tcl)
-	$(GRID_MEMORY_ROUTE_FLOORS) openroad -threads $(GRID_MEMORY_ROUTE_THREADS) -no_splash -exit flow/grid_memory/route.tcl 2>&1 | tee build/grid_memory/5_route.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
+	openroad -threads $(GRID_MEMORY_ROUTE_THREADS) -no_splash -exit flow/grid_memory/route.tcl 2>&1 | tee build/grid_memory/5_route.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
 build/grid_memory/5_eco.odb: $(call hashes,build/grid_memory/5_route.odb $(GRID_MEMORY_BACKEND) flow/grid_memory/eco.tcl $(GRID_MEMORY_VIEWS))
 	$(OPENROAD) flow/grid_memory/eco.tcl 2>&1 | tee build/grid_memory/5_eco.log | grep --line-buffered -E $(GRID_MEMORY_GREP)

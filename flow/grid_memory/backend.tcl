@@ -29,11 +29,8 @@ set m6_adjustment 0.0
 set m7_adjustment 0.1
 
 # Congested edges that the detailed route accepts from the global route
-# The transfer unit's own M6 wiring is densest at its mid-height, where the crossbar's
-# east-west wires also cross it, and no placement so far cleared the last few thousand edges
-# there. The detailed route takes them on and its violations are counted at sign-off. A global
-# route far above this ceiling, such as the first one's 163,004, is not worth routing.
-set overflow_ceiling 8000
+# None. A floorplan that leaves overflow is fixed at its cause before detailed routing.
+set overflow_ceiling 0
 
 # Read the kit and the partitions' timing views at several corners
 # A partition without a view at a corner stays a black box there, and its paths are not timed.

@@ -40,38 +40,38 @@ set m4_pitch [dict get $partition_grid bank_tile m4_pitch]
 set mirror_error [expr {round(($tile_height - 2 * $reserved_offset) * 1000) % round($reserved_pitch * 1000)}]
 require {$mirror_error == 0} "bank_tile height $tile_height um puts mirrored copies off the reserved M6 tracks"
 
-# Channel between the tile rows
-# The tile rows span the transfer unit's height when that leaves a channel of at most the
-# channel width, so that no sliver opens between the tiles beyond the unit's ends. Otherwise
-# the channel is the widest multiple of the reserved M6 pitch within the channel width
-# (11.904 um for 12 um), so that both rows share one pattern of top M6 and M4 tracks.
+# Channels
+# The vertical channel between the tile columns is what the transfer unit's width leaves, since
+# the unit spans both columns. The channel between the tile rows and the one between the unit
+# and the south tiles are the widest multiples of the reserved M6 pitch within the channel
+# width (11.904 um for 12 um), so that the unit and both tile rows share one pattern of top M6
+# and M4 tracks.
+set column_channel [expr {$unit_width - 2 * $tile_width}]
+require {$column_channel > 0 && $column_channel <= $channel_width} "transfer_unit width $unit_width um leaves a $column_channel um channel between the tile columns"
 set row_channel [round_down $channel_width $reserved_pitch]
-set unit_channel [expr {$unit_height - 2 * $tile_height}]
-if {$unit_channel > 0 && $unit_channel <= $row_channel} {
-  set row_channel [round_down $unit_channel $reserved_pitch]
-}
-step [format "grid_memory: channel between the tile rows %.3f um" $row_channel]
+set unit_reserved_offset [dict get $partition_grid transfer_unit m6_reserved_offset]
+require {abs($unit_reserved_offset - $reserved_offset) < 0.0005} "transfer_unit and bank_tile reserve different M6 tracks"
+require {round(($unit_height * 1000)) % round($reserved_pitch * 1000) == 0} "transfer_unit height $unit_height um is not a multiple of the reserved M6 pitch"
+step [format "grid_memory: channels %.3f um between the tile columns, %.3f um between the rows and above the transfer unit" $column_channel $row_channel]
 
 # Die outline from the partitions, channels and margins
-set core_height [expr {2 * $tile_height + $row_channel}]
-set die_width [expr {2 * $tile_width + $unit_width + 2 * $channel_width}]
+set core_height [expr {$unit_height + 2 * $tile_height + 2 * $row_channel}]
+set die_width $unit_width
 set die_height [expr {$core_height + $edge_margin + $north_margin}]
-step [format "grid_memory: die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
+step [format "grid_memory: die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_height / $die_width}]]
 # Rows stop two rows short of the north and south edges, so that the outer rails keep their vias.
 set row_inset 0.54
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] -core_area [list 0 $row_inset $die_width [expr {$die_height - $row_inset}]]
 
 # Partition origins
-# Tile rows start on the south margin. The transfer unit is centred in height, in steps of the
-# reserved pitch from the south tile row so that its reserved tracks line up with the tiles'.
-set south_row $edge_margin
+# The transfer unit sits on the south margin under both tile columns, and the tile rows follow
+# it in steps of the reserved pitch, so that all reserved tracks line up.
+set unit_x 0.0
+set unit_y $edge_margin
+set south_row [expr {$unit_y + $unit_height + $row_channel}]
 set north_row [expr {$south_row + $tile_height + $row_channel}]
-set unit_reserved_offset [dict get $partition_grid transfer_unit m6_reserved_offset]
-set unit_shift [expr {($core_height - $unit_height) / 2 + $reserved_offset - $unit_reserved_offset}]
-set unit_y [expr {$south_row + $unit_reserved_offset - $reserved_offset + [round_down $unit_shift $reserved_pitch]}]
-set west_column 0
-set unit_x [expr {$tile_width + $channel_width}]
-set east_column [expr {$unit_x + $unit_width + $channel_width}]
+set west_column 0.0
+set east_column [expr {$tile_width + $column_channel}]
 
 # Place the partitions
 step "grid_memory: partitions"
@@ -106,42 +106,6 @@ make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset $top_m4_offset -y_pitch 
 make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset $top_m6_offset -y_pitch 0.064
 step [format "grid_memory: M4 tracks at %.3f, M6 tracks at %.3f, top M6 tracks over partitions at %.3f + k * %.3f um" $top_m4_offset $top_m6_offset [expr {fmod($south_row + $reserved_offset, $reserved_pitch)}] $reserved_pitch]
 
-# Scan ports beside their tile
-# Each tile's chains leave on the die edge that the tile touches, at the height of the tile's
-# own scan pin, on the nearest free top M6 track over the tile.
-step "grid_memory: tile scan ports"
-set m6_width 0.032
-set scan_tracks_used {}
-set scan_placed 0
-foreach port [concat [bus_bits scan_in] [bus_bits scan_out]] {
-  set net [[$block findBTerm $port] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne "bank_tile"} {
-      continue
-    }
-    set box [$iterm getBBox]
-    set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set track [expr {$south_row + $reserved_offset + $reserved_pitch * round(($pin_y - $south_row - $reserved_offset) / $reserved_pitch)}]
-    while {[lsearch -exact $scan_tracks_used [format %.3f $track]] >= 0} {
-      set track [expr {$track + $reserved_pitch}]
-    }
-    lappend scan_tracks_used [format %.3f $track]
-    set inst_box [$inst getBBox]
-    if {[$inst_box xMin] == 0} {
-      set x [expr {2 * $m6_width}]
-    } else {
-      set x [expr {$die_width - 2 * $m6_width}]
-    }
-    place_pin -pin_name $port -layer M6 -location [list $x $track] -pin_size [list [expr {4 * $m6_width}] $m6_width]
-    incr scan_placed
-  }
-}
-step "grid_memory: placed $scan_placed tile scan ports"
-
 # Port groups by interface
 set grid_in_ports [concat grid_in_valid grid_in_ready [bus_bits grid_in_data]]
 set grid_out_ports [concat grid_out_valid grid_out_ready [bus_bits grid_out_data]]
@@ -161,20 +125,35 @@ for {set i 114} {$i < 144} {incr i} {
   lappend unit_scan_ports "scan_in\[$i\]" "scan_out\[$i\]"
 }
 
-# Grid-in and grid-out at the mouths of the horizontal channel
-set channel_bottom [expr {$south_row + $tile_height}]
-set channel_top $north_row
+# Grid-in and grid-out on the west and east edges of the channel above the transfer unit
+set channel_bottom [expr {$unit_y + $unit_height}]
+set channel_top $south_row
 set channel_region [format "%.3f-%.3f" [expr {$channel_bottom + 0.2}] [expr {$channel_top - 0.2}]]
 set_io_pin_constraint -pin_names $grid_in_ports -region left:$channel_region
 set_io_pin_constraint -pin_names $grid_out_ports -region right:$channel_region
 
-# AHB, clocks, resets and the top's own chains on the south edge near the centre
+# AHB, clocks, resets and every top-level and unit chain on the south edge near the centre
+# The transfer unit's configuration, report and scan pins face these from its south edge.
 set centre [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" [expr {$centre - 12}] [expr {$centre + 12}]]
-set_io_pin_constraint -pin_names $own_scan_ports -region [format "bottom:%.3f-%.3f" [expr {$centre - 30}] [expr {$centre + 30}]]
+set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.3f-%.3f" [expr {$centre - 30}] [expr {$centre + 30}]]
+set_io_pin_constraint -pin_names [concat $own_scan_ports $unit_scan_ports] -region [format "bottom:%.3f-%.3f" [expr {$centre - 60}] [expr {$centre + 60}]]
 
-# Transfer unit chains on the north edge above it
-set_io_pin_constraint -pin_names $unit_scan_ports -region [format "top:%.3f-%.3f" [expr {$centre - 12}] [expr {$centre + 12}]]
+# Tile chains on the south edge for the south tiles and on the north edge for the north tiles
+# A tile's scan pins are on its inner edge, at the end of its crossbar pins away from the row
+# channel. Their wires run along the column channel, beyond the crossbar's span, to the nearer
+# end of the die. On the west and east edges beside each tile, 192 such wires crossed the
+# tiles on the top's M6 tracks, among the crossbar's.
+set south_tile_scan_ports {}
+set north_tile_scan_ports {}
+for {set i 18} {$i < 114} {incr i} {
+  if {$i < 66} {
+    lappend south_tile_scan_ports "scan_in\[$i\]" "scan_out\[$i\]"
+  } else {
+    lappend north_tile_scan_ports "scan_in\[$i\]" "scan_out\[$i\]"
+  }
+}
+set_io_pin_constraint -pin_names $south_tile_scan_ports -region [format "bottom:%.3f-%.3f" [expr {$centre - 90}] [expr {$centre + 90}]]
+set_io_pin_constraint -pin_names $north_tile_scan_ports -region [format "top:%.3f-%.3f" [expr {$centre - 30}] [expr {$centre + 30}]]
 
 # Place the remaining ports
 step "grid_memory: ports"

@@ -13,12 +13,20 @@ define_pdn_grid -name top -voltage_domains Core -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# M7 connection straps over the whole die
-# A pair every 10.8 um puts at least one strap of each supply inside every 12 um channel.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+# M7 connection straps over the whole die, each pair side by side
+# The IR-drop check feeds a partition's current in at the middle of each of its M6 supply pins,
+# which are 32 nm wide, so a pair stands on the middle of every partition's pins (x 70.55,
+# 147.10 and 223.64 um), one of them in the middle of the channel between the tile columns.
+# The pitch, 171 M7 tracks, puts the three within 0.07 um. The offset is the first strap's
+# centre. With the supplies' straps 5.4 um apart, the one
+# that fell inside a partition's edge lost half its via stacks to the partition's
+# obstructions, and that supply dropped twice as much in the channels.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.156 -pitch 10.944 -offset 4.474
 
 # M8 and M9 straps over the whole die, fed at the bumps on M9
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
+# M8 carries no signals, so its pairs stand at half the M9 pitch, which shortens the M7 path
+# from each partition's pin middles to M8.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.525 -pitch 6.25 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 2.0
 
 # Vias between the top's layers

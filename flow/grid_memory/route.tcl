@@ -7,16 +7,9 @@ source flow/grid_memory/backend.tcl
 
 # Slack that the detailed route needs at global route, in ps
 # Detailed routing takes most of the run, so it starts only from a layout that the ECO can
-# close. ROUTE_SETUP_FLOOR and ROUTE_HOLD_FLOOR lower the floors for a run that must reach a
-# layout however far its timing misses.
+# close. A run below either floor stops here with its global-route reports.
 set setup_floor -30.0
 set hold_floor -10.0
-if {[info exists ::env(ROUTE_SETUP_FLOOR)]} {
-  set setup_floor $::env(ROUTE_SETUP_FLOOR)
-}
-if {[info exists ::env(ROUTE_HOLD_FLOOR)]} {
-  set hold_floor $::env(ROUTE_HOLD_FLOOR)
-}
 
 # Read the global route
 step "grid_memory: reading the global route"
@@ -35,13 +28,11 @@ require {$overflow <= $overflow_ceiling} "global route leaves $overflow congeste
 require {$setup >= $setup_floor} "setup $setup ps at global route is below $setup_floor ps"
 require {$hold >= $hold_floor} "hold $hold ps at global route is below $hold_floor ps"
 
-# Route on M2 to M7, in four iterations at most
-# The first two iterations over the crowded band above the transfer unit take over an hour
-# at 12 threads, so the router stops after four and the ECO and sign-off see what is left.
+# Route on M2 to M7
 step "grid_memory: detailed route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log \
-  -droute_end_iter 4 -verbose 1
+  -droute_end_iter 64 -verbose 1
 
 # Check antennas (the kit's technology LEF has no antenna rules)
 check_antennas -report_file $build_dir/5_route_antennas.rpt

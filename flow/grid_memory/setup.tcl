@@ -23,9 +23,10 @@ set partition_instances {
 set abstract_dir $build_dir/abstracts
 
 # Floorplan distances in um
-# The north margin is wider than the south one, since it holds the grid-out store.
+# The south margin holds the AHB slave, the crossing, the clock roots and the reset
+# synchronisers. The north margin holds only the tiles' port buffers and taps.
 set edge_margin 6.0
-set north_margin 10.0
+set north_margin 4.0
 set channel_width 12.0
 
 # Top routing layers

@@ -17,7 +17,9 @@ set macro_clock_pins {wclk rclk}
 set clock_port core_clk
 
 # Global-route capacity kept back on each layer
-set layer_adjustment 0.25
+# Along the 294 um strip the wiring runs mostly on M2, M4 and M6, and with a quarter kept back
+# a trial global route left 15,486 congested edges on those layers with M5 at 11%.
+set layer_adjustment 0.15
 
 # Bands of at most this many flops when the chains are ordered
 set scan_band_size 64
@@ -38,9 +40,10 @@ proc flop_clock_gate {inst} {
   return ungated
 }
 
-# Cut located flops, sorted south to north, into bands of equal count of at most a given size
+# Cut located flops, sorted west to east along the strip, into bands of equal count of at most
+# a given size
 proc cut_bands {flops size} {
-  set flops [lsort -integer -index 2 $flops]
+  set flops [lsort -integer -index 1 $flops]
   set count [expr {([llength $flops] + $size - 1) / $size}]
   set bands {}
   set start 0
@@ -56,7 +59,7 @@ proc cut_bands {flops size} {
 # A chain stitched by location alone steps between gated and ungated branches at almost every
 # flop, and each step is a hold path across the tree's skew. Here each clock gate's flops, and
 # the ungated flops, are cut into bands of at most scan_band_size flops, the bands are ordered
-# south to north and looped as in band_order, and the sequence is cut into chains of equal
+# west to east along the strip and looped as in band_order, and the sequence is cut into chains of equal
 # length. A chain then changes branch only between bands. A chain never ends on a
 # synchronizer's first stage, since the capture there is not reliable.
 proc stitch_scan_chains_by_clock_gate {chain_count length_limit enable_net report_file} {
@@ -75,12 +78,12 @@ proc stitch_scan_chains_by_clock_gate {chain_count length_limit enable_net repor
   }
   require {$total >= $chain_count} "only $total scan flops for $chain_count chains"
 
-  # Order the bands of every group by their mean height
+  # Order the bands of every group by their mean place along the strip
   set bands {}
   dict for {gate flops} $groups {
     foreach band [cut_bands $flops $scan_band_size] {
-      set ys [lmap flop $band {lindex $flop 2}]
-      lappend bands [list [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}] [band_order $band]]
+      set xs [lmap flop $band {lindex $flop 1}]
+      lappend bands [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [band_order $band]]
     }
   }
   set flops {}
@@ -302,4 +305,74 @@ proc swap_early_paths_to_rvt {hold_scene setup_scene rounds} {
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $setup_scene] max]]
   require {$setup >= 0} [format "setup at %s is %.1f ps after the hold swaps" $setup_scene $setup]
   return $swapped
+}
+
+# Upsize the clock gates that drive slow register clock edges at one corner
+# A gate drives its registers without a tree below it, and along the strip some gates' registers
+# spread far enough to break the clock slew limit. Returns the number of gates upsized.
+proc upsize_slow_clock_gates {corner limit master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  require {$master ne "NULL"} "no $master_name in the kit"
+  set scenes [list [sta::find_scene $corner]]
+  sta::worst_slack_cmd max
+  set gates {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [tcl::mathfunc::max [$vertex slew_scenes_string rise $scenes max 0 3] [$vertex slew_scenes_string fall $scenes max 0 3]]
+    if {$slew <= $limit} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$clock_iterm getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]] && [[$driver getMaster] getName] ne $master_name} {
+        dict set gates [$driver getName] $driver
+      }
+    }
+  }
+  dict for {name gate} $gates {
+    $gate swapMaster $master
+  }
+  return [dict size $gates]
+}
+
+# Move each clock leaf that drives a single slow register next to that register
+# The tree builder can leave a gated branch's leaf with one register far from it, which has
+# nothing to split. The leaf's input wire grows instead, from a stronger driver. Returns the
+# number of leaves moved.
+proc move_lone_clock_leaves {corner limit} {
+  set scenes [list [sta::find_scene $corner]]
+  sta::worst_slack_cmd max
+  set moved 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [tcl::mathfunc::max [$vertex slew_scenes_string rise $scenes max 0 3] [$vertex slew_scenes_string fall $scenes max 0 3]]
+    if {$slew <= $limit} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock_iterm [$inst findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      continue
+    }
+    set iterms [[$clock_iterm getNet] getITerms]
+    if {[llength $iterms] != 2} {
+      continue
+    }
+    foreach iterm $iterms {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
+        incr moved
+      }
+    }
+  }
+  return $moved
 }

@@ -50,6 +50,21 @@ read_sdc_strict constraints/$design.flow.sdc
 release_test_setup $test_inputs
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Split the leaves that drive slow clock edges
+# The limit keeps 20 ps for legalization and the routed wire. Along the 294 um strip the tree
+# builder hung registers up to 125 ps of slew at the typical corner on single leaves.
+set moved [move_lone_clock_leaves TT [expr {$clock_slew_limit - 20}]]
+step "$design: $moved lone clock leaves moved for slew"
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set count [split_slow_clock_leaves TT [expr {$clock_slew_limit - 20}]]
+  step "$design: pass $pass, $count clock leaves split for slew"
+  if {$count == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_clock_arrival $clock_port {SS TT FF} $scan_ports
 report_corner_slack 4_tree
 
@@ -64,6 +79,26 @@ global_connect
 step "$design: detailed placement"
 detailed_placement
 optimize_mirroring
+
+# Split again the leaves that legalization of the hold buffers stretched
+# Clock gates that drive slow edges are upsized, since they have no leaf buffer to split.
+estimate_parasitics -placement
+set count [upsize_slow_clock_gates TT [expr {$clock_slew_limit - 20}] ICGx5_ASAP7_75t_R]
+set moved [move_lone_clock_leaves TT [expr {$clock_slew_limit - 20}]]
+step "$design: $count clock gates upsized and $moved lone clock leaves moved for slew"
+if {$count + $moved > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set count [split_slow_clock_leaves TT [expr {$clock_slew_limit - 20}]]
+  step "$design: pass $pass after repair, $count clock leaves split for slew"
+  if {$count == 0} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_placement
 
 # Report the tree

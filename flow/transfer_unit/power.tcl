@@ -16,8 +16,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# M5 straps over the macros join their M4 supply pins
-define_pdn_grid -name macros -macro -cells fakeregfile_64x64 -orient {R0} -halo {2 2 2 2} -voltage_domains Core
+# Dense M5 straps over the register files join their M4 supply rails
+# With only the core's straps, one or two of each supply crossed each register file, and the
+# unit's drop reached 1.84% at a register file against the 0.8% share.
+define_pdn_grid -name macros -macro -cells fakeregfile_64x64 -orient {R0 MY} -halo {2 2 2 2} -voltage_domains Core
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
