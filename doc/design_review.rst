@@ -209,3 +209,40 @@ ERROR collision bit sets.
      - During a residual pass a tile holds a write in a two-entry buffer until its macro has a free
        cycle, and the transfer unit sends at most one write per 8 cycles to a tile.
      - workload, smooth (V-cycles with no collision bit), and the bank tile's unit test
+   * - F1
+     - With the transfer unit under the south tiles, every crossbar wire runs in one channel of
+       12 µm between the tile columns. About 800 wires cross between the tile rows and about 940
+       pass the south tiles' end of the switch, against about 770 vertical tracks in the channel
+       before its supply straps and the switch's own cells.
+     - serious
+     - The plan budgets the vertical runs on M7 over each tile's inner 20 µm as well, and spreads
+       the switch along the tiles' pin span in the channel and beside it in the row channel.
+       Not yet met. The trial global routes still overflow in the switch's span, mostly on M3
+       in the channel, with M7 18% used over the whole die, so the global router does not take
+       the runs onto M7 over the tiles. The detailed route stays closed until it does.
+     - the top's trial global routes, overflow by layer and the congestion map
+       (1226-grid_memory-global-route-a to -d)
+   * - F2
+     - The IR-drop check feeds a partition's current in at the middle of each of its 32 nm M6
+       supply pins, so the strip brings the unit's 23.6 mW in on one line at the channel's south
+       mouth, where the crossbar also draws.
+     - serious
+     - An M7 pair of straps, side by side, stands on the middle of every partition's pins, one
+       of them in the middle of the column channel, and M8 pairs stand at half the M9 pitch.
+       The side-by-side pairs also end the VSS drop's excess, which came from VSS straps that
+       fell inside a partition's edge and lost half their via stacks (1226-grid_memory-ir-trials,
+       on the earlier layout).
+     - the top's IR-drop check on the final layout, each rail against 2.2%, not yet run on the
+       new floorplan
+   * - F3
+     - The grid-out store's 2,048 flops and read mux do not fit the channel between the tile
+       rows.
+     - serious
+     - The store and read mux sit in the channel above the transfer unit, east of the grid-in
+       port's 70 µm, across the unit's crossbar pins, since east of those pins alone they would
+       fill about 55% of the rows. The floorplan rule check tests the store's place and the
+       channel's density (at most 50%). The channel's rows are 41% full at placement, and in
+       the trial global routes the store's wiring still spills onto the unit's M6 tracks. A
+       trial with the store in a 10 µm north margin cleared that channel but raised the
+       crossbar's overflow.
+     - the floorplan rule check, and 1226-grid_memory-placement and -global-route-c

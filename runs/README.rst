@@ -509,3 +509,71 @@ Records
   shift  SS     +201.6       -146.4       FAIL
   shift  FF     +440.9       -201.4       FAIL
   ====== ====== ============ ============ ===========
+
+1226-transfer_unit-floorplan-a and -b
+  The transfer unit as a strip of 294.192 x 39.168 µm along the south side of the die, with
+  its crossbar pins on the north edge and its register files either side of the middle. The
+  first tree left registers at 124.9 ps of clock slew at TT (the split step found no leaf to
+  split, since a gated branch's leaf drove one far register), and the unit's clock stage now
+  moves such a lone leaf beside its register and upsizes a clock gate that drives slow edges
+  (38.9 ps). A trial global route at a quarter of each layer kept back left 15,486 congested
+  edges, with M2 at 72%, M4 at 66% and M5 at 11%, all of them in the two register files'
+  columns. A register file blocks M1 to M4 over 28 µm of the strip's height, so the wiring
+  along the strip kept a third of its M2 and M4 tracks there (run a). With the files at the two
+  ends of the strip, pins facing inward, the strip 39.744 µm tall (11,692 µm² against the goal
+  of 11,700) and 15% kept back, the global route had no overflow, at -23.5 ps setup before
+  repair and -68.2 ps setup and +8.5 ps hold after it (run b).
+
+1226-grid_memory-placement
+  The top's new floorplan on the unit's placed abstract and the bank tile's final one: die
+  294.192 x 327.760 µm, aspect 1.11. A single crossbar region with a box in the column channel
+  and one in the row channel let the placer spread it over both boxes' bounding box, over the
+  tiles, and repair then inserted 6,355 buffers on 2,265 nets. With one region per box (column
+  channel, row channel on each side) repair inserted 36. The legalizer's placement check counts every member
+  of a region in a channel between two partition rows as outside its region, although each lies
+  inside its box, so the placement is legalized from the saved database in a session of its
+  own, the stage checks the members itself and releases the regions before the placement check.
+  Rows are 28% full in the column channel, 12% in the row channel, 41% in the unit channel and
+  49% in the grid-out store's part of it.
+
+1226-grid_memory-global-route-a to -d
+  Trial global routes of the new floorplan, without the unit's timing view, judged before any
+  detailed route. Overflow is summed over all layers.
+
+  ===== ============================================================== ============ =========
+  run   change                                                         overflow     M3 share
+  ===== ============================================================== ============ =========
+  a     first route, tile scan ports on the west and east edges        127,889      70%
+  b     tile scan ports on the south and north edges                   94,571       65%
+  c     b with the grid-out store in a 10 µm north margin              135,688      72%
+  d     b with 15% kept back in the top and 5% on M7                   66,357       63%
+  ===== ============================================================== ============ =========
+
+  In run a, 192 tile scan wires crossed the tiles on the top's M6 tracks from the die's west
+  and east edges to the tiles' scan pins on their inner edges. In run b the crossbar's span
+  (x 96 to 180 µm, y 132 to 252 µm) holds most of the overflow, on M3 in the column channel
+  and on blocked layers over the tiles' inner columns, and the grid-out store's wiring spills
+  from the unit channel onto the unit's M6 tracks. Run c cleared the unit channel but put the
+  unit's 128 stream wires over tile 1 and raised the crossbar's overflow, so the store stays
+  in the unit channel. M7 is 18% used over the whole die in every run, so the global router does not
+  take the crossbar's vertical runs onto M7 over the tiles, as the plan's track budget assumes. The detailed route stays closed to the top until the overflow is gone.
+
+1226-grid_memory-ir-trials
+  The top's IR-drop check on copies of the layout of 1225-grid_memory-route with the grid
+  built again, the signal wiring kept and the bump sources of ``e8e7c76``. Every layer's straps
+  alternate evenly, VSS has at least as many cuts as VDD on every via layer, and each rail has
+  42 bumps and 203 source points. The check feeds a partition's current in at the middle of
+  each of its 32 nm M6 supply pins, so the drop there follows the distance to the nearest M7
+  strap of that rail, 3.5 µm for VSS and 1.7 µm for VDD over the tiles. In the channels, the
+  VSS strap on the transfer unit's side lay 30 nm inside the unit, and pdngen built its via
+  stack in only 260 of 519 rows, so that current ran 8.75 µm along the followpins.
+
+  ================================================================ ====== ======
+  grid                                                             VDD    VSS
+  ================================================================ ====== ======
+  as built, rebuilt unchanged                                      3.59%  4.66%
+  M7 straps in side-by-side pairs, one pair in each channel         3.53%  3.48%
+  pairs, and a pair on every partition's pin middles               2.18%  2.26%
+  ================================================================ ====== ======
+
+  The new floorplan's grid takes both changes. Its drop has not been measured yet.

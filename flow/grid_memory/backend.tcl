@@ -21,12 +21,12 @@ set partition_clock_pin core_clk
 set flow_sdc constraints/grid_memory.flow.sdc
 
 # Global-route capacity kept back on each layer
-# M6 keeps nothing back and M7 a tenth. The top has no pins on either layer, and over the
-# partitions they carry only through wires. A quarter of the M6 tracks over the transfer unit's
-# crossing band is about 190 of the crossbar's wires.
-set layer_adjustment 0.25
+# The crossbar's vertical runs fill the channel between the tile columns, so the top keeps back
+# less than the partitions do. M6 keeps nothing back and M7 a twentieth, since over the
+# partitions they carry only through wires.
+set layer_adjustment 0.15
 set m6_adjustment 0.0
-set m7_adjustment 0.1
+set m7_adjustment 0.05
 
 # Congested edges that the detailed route accepts from the global route
 # None. A floorplan that leaves overflow is fixed at its cause before detailed routing.

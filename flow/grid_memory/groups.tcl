@@ -212,9 +212,11 @@ proc absorb_neighbours {passes} {
   return $total
 }
 
-# Give free cells that sit over a partition or inside a region to the nearest region
+# Give free cells that sit over a partition, inside a region or outside the rows to the
+# nearest region
 # The legaliser treats regions as fences, so such a cell would otherwise be pushed to the
-# nearest free rows, which can be far away at the ends of the channels.
+# nearest free rows, which can be far away at the ends of the channels. Port buffers start at
+# their pins on the die edge, outside the rows.
 proc claim_stranded_cells {} {
   set block [ord::get_db_block]
   set blocked {}
@@ -238,7 +240,8 @@ proc claim_stranded_cells {} {
     set cell [$inst getBBox]
     set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
     set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-    set stranded 0
+    set core [$block getCoreArea]
+    set stranded [expr {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]}]
     foreach box $blocked {
       if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
         set stranded 1

@@ -131,7 +131,7 @@ step "grid_memory: $count grid-out cells at the east end of the channel above th
 # Place the top's cells with the margin regions
 step "grid_memory: global placement"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-global_placement -density 0.65 {*}$timing_option
+global_placement -density 0.6 {*}$timing_option
 
 # Crossbar, write bus and command registers in the switch
 # The placer spreads a region over the bounding box of its boxes, and the legalizer rejects

@@ -8,6 +8,50 @@ if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
 
+# Remove the wiring of every signal net that touches a cell near a new or moved cell
+# The router builds pin access again for the cells beside a change, and with their old wiring
+# in place it stopped the bank tile's reroute on a flop pin without an access point (DRT-1231),
+# on a net that the repair had not touched.
+proc unroute_beside_changed_cells {before radius} {
+  set block [ord::get_db_block]
+  set margin [ord::microns_to_dbu $radius]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+  }
+  set nets {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$cell xMax] >= $x0 && [$cell xMin] <= $x1 && [$cell yMax] >= $y0 && [$cell yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 # Read the routed layout and its extraction at the slow, typical and fast corners
 step "$design: reading the routed layout"
 read_kit_corners {SS TT FF} $macros
@@ -50,7 +94,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -hold -hold_margin 5
   set changed [legalize_changed_cells $cells_before]
   set unrouted [unroute_changed_nets $nets_before]
-  step "$design: $changed cells new or moved, $unrouted nets to route again"
+  set beside [unroute_beside_changed_cells $cells_before 3.0]
+  step "$design: $changed cells new or moved, $unrouted changed nets and $beside nets beside them to route again"
   global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
   global_connect
   detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
