@@ -690,10 +690,10 @@ dimension                  derivation                                      size 
 ========================== =============================================== =============
 die width                  the transfer unit's width, two tiles and the    294.192
                            channel between them
-die height                 unit, two tiles, two channels and two margins,  327.184
-                           39.168 + 2 x 127.104 + 2 x 11.904 + 6 + 4
-aspect                     327.184 / 294.192                               1.11
-die area                   at most 98,300 µm²                              96,252
+die height                 unit, two tiles, two channels and two margins,  327.760
+                           39.744 + 2 x 127.104 + 2 x 11.904 + 6 + 4
+aspect                     327.760 / 294.192                               1.11
+die area                   at most 98,300 µm²                              96,424
 ========================== =============================================== =============
 
 The unit's width is a whole number of sites, 5,448, since the strip spans the top's rows and
@@ -706,15 +706,15 @@ the unit and both tile rows share one pattern of top tracks.
 object                    origin (µm)             orientation    place
 ========================= ======================= ============== ============================================
 transfer unit             (0, 6.000)              R0             strip along the south margin
-tile 0                    (0, 57.072)             R0             south-west
-tile 1                    (153.072, 57.072)       MY             south-east
-tile 2                    (153.072, 196.080)      R180           north-east
-tile 3                    (0, 196.080)            MX             north-west
+tile 0                    (0, 57.648)             R0             south-west
+tile 1                    (153.072, 57.648)       MY             south-east
+tile 2                    (153.072, 196.656)      R180           north-east
+tile 3                    (0, 196.656)            MX             north-west
 column channel            x 141.120 to 153.072    none           between the tile columns, the crossbar
-row channel               y 184.176 to 196.080    none           between the tile rows, the crossbar's middle
-unit channel              y 45.168 to 57.072      none           grid-in, the grid-out store and port
+row channel               y 184.752 to 196.656    none           between the tile rows, the crossbar's middle
+unit channel              y 45.744 to 57.648      none           grid-in, the grid-out store and port
 south margin              y 0 to 6.000            none           AHB slave, crossing, reset synchronisers
-north margin              y 323.184 to 327.184    none           tile scan port buffers and taps
+north margin              y 323.760 to 327.760    none           north tiles' scan port buffers and taps
 ========================= ======================= ============== ============================================
 
 The floorplan scripts set these origins so that every copy, flipped or not, keeps its pins and
@@ -725,8 +725,8 @@ quantity                            ``bank_tile``        ``transfer_unit``    ``
 =================================== ==================== ==================== ====================
 cells after synthesis               21,747               33,947               14,229 own
 flops                               4,470                7,672                4,677 own
-outline (µm)                        141.120 x 127.104    294.192 x 39.168     294.192 x 327.184
-utilisation at floorplan            51%                  52.9%                in the channels
+outline (µm)                        141.120 x 127.104    294.192 x 39.744     294.192 x 327.760
+utilisation at floorplan            51.0%                52.1%                in the channels
 =================================== ==================== ==================== ====================
 
 The utilisation counts every flop at the scan flop's area, as the floorplan rule check does.
@@ -735,14 +735,17 @@ Inside a tile, the four macros stand in a row along the outer edge (south in til
 coordinates), in R0 or MY and never rotated, each with its own pin-access channel of at least
 10 µm on its pin side. Every crossbar pin and the clock pin are on the inner edge (east in
 tile 0), on M4, within 68 µm of the inner corner. With the orientations above, all four tiles'
-crossbar pins line the column channel around the row channel, from y 138 to 242 µm.
+crossbar pins line the column channel around the row channel, from y 139 to 243 µm.
 
 The transfer unit's 320 crossbar pins are on its north edge on M5, from x 124.0 to 170.1 µm,
 facing the column channel's south mouth. Its grid-in stream pins are at the west end of the
 north edge, beside the top's grid-in skid, and its grid-out stream pins east of the crossbar
 pins. Its clock, reset, test, configuration, report and scan pins are on its south edge near
-the centre, facing the south margin. Its two register files stand either side of the middle,
-each with its pins facing away from the middle into a 10.16 µm channel.
+the centre, facing the south margin. Its two register files stand at the two ends of the
+strip, each with its pins facing inward into a 10.16 µm channel. A register file blocks M1 to
+M4 over 28 µm of the strip's height, so one in the strip's interior leaves the wiring along the
+strip a third of its M2 and M4 tracks there. Beside the crossbar pins, the two files' columns
+held every congested edge of a trial global route of the unit.
 
 The top's own cells go into the channels and margins. The crossbar is one central switch in the
 column channel and the middle of the row channel, spread along the tiles' pin span, so that
@@ -820,7 +823,7 @@ static IR drop                      3% per rail in all          0.8% + 2.2%
 scan chain length                   300 flops                   250
 aspect                              1.3                         1.11
 channel width                       12 µm                       11.952 µm
-die area, ``grid_memory``           98,300 µm²                  96,252 µm²
+die area, ``grid_memory``           98,300 µm²                  96,424 µm²
 =================================== =========================== =========================
 
 Port budgets count from the mean clock arrival at the port registers.
