@@ -558,6 +558,13 @@ Records
   in the unit channel. M7 is 18% used over the whole die in every run, so the global router does not
   take the crossbar's vertical runs onto M7 over the tiles, as the plan's track budget assumes. The detailed route stays closed to the top until the overflow is gone.
 
+1226-grid_memory-congestion-d
+  ``grid_memory_congestion.png`` shows run d's overflow in red, summed in 3 µm bins, over the
+  partitions' outlines in blue, written by ``scripts/congestion_picture.py`` from the route's
+  congestion report and the floorplan stage's log. The overflow lies over the tiles' inner
+  30 µm on both sides of the channel, around the row channel, where the wires of the switch's
+  cells in the row channel turn towards the tiles' pins, and over the transfer unit.
+
 1226-grid_memory-ir-trials
   The top's IR-drop check on copies of the layout of 1225-grid_memory-route with the grid
   built again, the signal wiring kept and the bump sources of ``e8e7c76``. Every layer's straps
