@@ -556,9 +556,9 @@ Records
   from the unit channel onto the unit's M6 tracks. Run c cleared the unit channel but put the
   unit's 128 stream wires over tile 1 and raised the crossbar's overflow, so the store stays
   in the unit channel. Run d, with more of the channel's tracks given to the global router,
-  has the least overflow and is the floorplan kept. M3 in run d is 41,652 of it, and the rest
-  lies on the blocked layers over the tiles' inner columns and over the transfer unit's middle,
-  where the global router detours the write bus, whose 128 bits leave their broadcast registers
+  has the least overflow and is the floorplan kept. M3 holds 41,652 of it and M5 12,628. It
+  lies over the tiles' inner columns and over the transfer unit's middle, where the global
+  router detours the write bus, whose 128 bits leave their broadcast registers
   at the channel's south end for all four tiles' pins. M7 is 17 to 18% used over the whole die
   in every run, so the global router does not take the crossbar's vertical runs onto M7 over
   the tiles, as the plan's track budget assumes. The detailed route stays closed to the top
