@@ -536,7 +536,7 @@ Records
   Rows are 28% full in the column channel, 12% in the row channel, 41% in the unit channel and
   49% in the grid-out store's part of it.
 
-1226-grid_memory-global-route-a to -d
+1226-grid_memory-global-route-a to -e
   Trial global routes of the new floorplan, without the unit's timing view, judged before any
   detailed route. Overflow is summed over all layers.
 
@@ -547,6 +547,7 @@ Records
   b     tile scan ports on the south and north edges                   94,571       65%
   c     b with the grid-out store in a 10 µm north margin              135,688      72%
   d     b with 15% kept back in the top and 5% on M7                   66,357       63%
+  e     d with the switch's row channel regions 15 µm wide, not 40         87,579       not kept
   ===== ============================================================== ============ =========
 
   In run a, 192 tile scan wires crossed the tiles on the top's M6 tracks from the die's west
@@ -556,7 +557,9 @@ Records
   from the unit channel onto the unit's M6 tracks. Run c cleared the unit channel but put the
   unit's 128 stream wires over tile 1 and raised the crossbar's overflow, so the store stays
   in the unit channel. Run d, with more of the channel's tracks given to the global router,
-  has the least overflow and is the floorplan kept. M3 holds 41,652 of it and M5 12,628. It
+  has the least overflow and is the floorplan kept. Run e kept more of the switch in the
+  column channel (34% full) to shorten the wires that turn from the row channel to the tiles'
+  pins, and overflowed more. M3 holds 41,652 of it and M5 12,628. It
   lies over the tiles' inner columns and over the transfer unit's middle, where the global
   router detours the write bus, whose 128 bits leave their broadcast registers
   at the channel's south end for all four tiles' pins. M7 is 17 to 18% used over the whole die

@@ -92,7 +92,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5
+  # Keep a site free on each side of the new and moved cells
+  # Abutted to a new hold buffer, a bank tile flop's D pin lost its last access point, and the
+  # router stopped (DRT-1231) even with the wiring beside it removed.
+  set_placement_padding -global -left 1 -right 1
   set changed [legalize_changed_cells $cells_before]
+  set_placement_padding -global -left 0 -right 0
   set unrouted [unroute_changed_nets $nets_before]
   set beside [unroute_beside_changed_cells $cells_before 3.0]
   step "$design: $changed cells new or moved, $unrouted changed nets and $beside nets beside them to route again"
