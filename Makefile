@@ -205,10 +205,11 @@ ci: model-check unit-tests function-check ci-place early-bank_tile early-transfe
 -include flow/checks.mk
 
 # Every level from the RTL to GDS, the sign-off command at every level, then the project's own
-# sign-off scripts, which read the sign-off runs' netlists and parasitics
+# sign-off scripts, which read the sign-off runs' netlists and parasitics, and the chip views
 .PHONY: signoff own-scripts
 signoff: signoff-bank_tile signoff-transfer_unit signoff-grid_memory
 	$(MAKE) own-scripts
+	$(MAKE) views views-check
 
 # Every script runs even after another fails, and the target fails at the end.
 OWN_SCRIPTS := scripts/reset_four_state \
