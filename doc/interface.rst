@@ -461,8 +461,8 @@ pins                                 die edge  place
 ``scan_enable``, ``test_mode``       south     near the centre
 ``scan_in``, ``scan_out`` [17:0]     south     near the centre
 ``scan_in``, ``scan_out`` [143:114]  south     near the centre, under the transfer unit's own scan pins
-``scan_in``, ``scan_out`` [113:18]   west      tiles 0 and 3, at the height of the tile's own scan pins
-                                     or east   tiles 1 and 2, at the height of the tile's own scan pins
+``scan_in``, ``scan_out`` [65:18]    south     tiles 0 and 1, near the centre
+``scan_in``, ``scan_out`` [113:66]   north     tiles 2 and 3, near the centre
 ==================================== ========= ============================================================
 
 The supplies ``VDD`` and ``VSS`` have no edge pins. You reach them on the M8 and M9 straps

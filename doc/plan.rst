@@ -763,8 +763,8 @@ grid-out      east      within the unit channel's height
 AHB-Lite      south     near the centre
 clocks        south     near the centre
 resets        south     near the centre, ``ahb_hresetn`` beside the AHB-Lite pins
-test          nearest   tile chains on the edge beside the tile, the top's and the
-                        unit's chains on the south edge near the centre
+test          south     the top's, the unit's and the south tiles' chains near the centre
+test          north     the north tiles' chains near the centre
 ============= ========= ===========================================================
 
 Routing layers
