@@ -217,6 +217,7 @@ OWN_SCRIPTS := scripts/reset_four_state \
   "openroad -exit -no_init -no_splash scripts/check_scan_paths.tcl" \
   "sta -no_splash -exit scripts/flat_timing.tcl" \
   "openroad -exit -no_init -no_splash scripts/clock_slew.tcl" \
+  "openroad -exit -no_init -no_splash scripts/clock_report.tcl" \
   scripts/scan_flush \
   "$(MAKE) check-floorplan"
 

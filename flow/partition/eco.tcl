@@ -67,13 +67,6 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer
 read_spef_corners $build_dir/5_route.spef {SS TT FF}
 report_corner_slack 5_route
 
-# Swap late paths to SLVT first, which needs no new wiring
-set swapped [swap_late_paths_to_slvt SS 5]
-set restored [restore_early_path_cells $swapped FF]
-step "$design: [llength $swapped] cells of late paths swapped to SLVT, $restored of them back for hold"
-set drivers [swap_slow_drivers_to_slvt SS $build_dir/5_eco_slew.rpt]
-step "$design: $drivers drivers of slow edges swapped to SLVT"
-report_corner_slack 5_eco_swap
 write_db $build_dir/5_eco.odb
 
 # Repair setup at the slow corner and hold at the fast corner, then route the changed nets
@@ -109,6 +102,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   extract_corners $build_dir/5_eco.spef {SS TT FF}
   report_corner_slack 5_eco_$round
 }
+
+# Swap late paths to SLVT last, which needs no new wiring
+# With the swaps made first, the reroute round stopped twice on a bank tile flop pin without an
+# access point (DRT-1231), beside the swapped cells.
+set swapped [swap_late_paths_to_slvt SS 5]
+set restored [restore_early_path_cells $swapped FF]
+step "$design: [llength $swapped] cells of late paths swapped to SLVT, $restored of them back for hold"
+set drivers [swap_slow_drivers_to_slvt SS $build_dir/5_eco_slew.rpt]
+step "$design: $drivers drivers of slow edges swapped to SLVT"
+report_corner_slack 5_eco_swap
+write_db $build_dir/5_eco.odb
 
 # Report the saved layout
 check_placement

@@ -48,6 +48,22 @@ fi
 check clock_slew_limit FAIL env CLOCK_SLEW_SDC_DIR=$cases/clock_slew CLOCK_SLEW_LAYOUT=placed \
   openroad -exit -no_init -no_splash scripts/clock_slew.tcl
 
+# Clock skew of the bank tile's scan stage, which has no clock tree, with placement parasitics
+check clock_report_no_tree FAIL env CLOCK_REPORT_SOURCES="bank_tile build/bank_tile/3_scan.odb placement" \
+  CLOCK_REPORT_DIR=$build/clock_report_no_tree openroad -exit -no_init -no_splash scripts/clock_report.tcl
+if ! grep -q "port-register skew .* is over the limit" "$build/clock_report_no_tree.log"; then
+  echo "cases: clock_report_no_tree does not fail on the port-register skew"
+  failed=1
+fi
+
+# Clock skew of the same database with a SPEF file that no stage writes
+check clock_report_missing_spef FAIL env CLOCK_REPORT_SOURCES="bank_tile build/bank_tile/3_scan.odb build/bank_tile/3_scan.spef" \
+  CLOCK_REPORT_DIR=$build/clock_report_missing_spef openroad -exit -no_init -no_splash scripts/clock_report.tcl
+if ! grep -q "missing build/bank_tile/3_scan.spef" "$build/clock_report_missing_spef.log"; then
+  echo "cases: clock_report_missing_spef does not name the missing SPEF file"
+  failed=1
+fi
+
 # Scan flush of small netlists with, without and with a broken chain
 python3 $cases/make_scan_chains.py build/scripts/scan_chains > /dev/null
 check scan_stitched PASS scripts/scan_flush --name stitched build/scripts/scan_chains/stitched.v
