@@ -1,14 +1,13 @@
 # Clock insertion delay and skew
 
-# Set the levels, corners and limit
-# The port-register limit is the sign-off clocks check's bar for the 888.9 ps core clock in
-# ASAP7, 5% of the period, and the sign-off command gives partitions no other. The check
-# allows fabric_clk 5% of its own period (66.7 ps), but here every clock is held to 44 ps.
+# Set the levels and corners
+# The script reports and judges no skew by default, since the sign-off command's clocks check
+# judges it. CLOCK_REPORT_LIMIT sets a port-register skew limit in ps for a run of its own.
 set levels {bank_tile transfer_unit grid_memory}
 set partitions {bank_tile transfer_unit}
 set corners {SS TT FF}
 set mode func
-set port_skew_limit 44.0
+set port_skew_limit ""
 set threads 2
 set build build/scripts/clock_report
 
@@ -298,7 +297,7 @@ if {[info exists ::env(CLOCK_REPORT_SOURCES)]} {
     lappend levels $level
   }
 }
-if {![string is double -strict $port_skew_limit] || $port_skew_limit <= 0} {
+if {$port_skew_limit ne "" && (![string is double -strict $port_skew_limit] || $port_skew_limit <= 0)} {
   puts "clock_report: the limit '$port_skew_limit' is not a positive number of ps"
   puts "clock_report: FAIL"
   exit 1
@@ -410,7 +409,7 @@ foreach row $rows {
   set result PASS
   if {$count == 0 || $port_count == 0} {
     set result FAIL
-  } elseif {$port_skew > $port_skew_limit} {
+  } elseif {$port_skew_limit ne "" && $port_skew > $port_skew_limit} {
     set result FAIL
   }
   puts [format "  %-14s %-10s %-6s | %8d %8.1f %8.1f %8.1f %8.1f | %8d %8.1f %8.1f %8.1f %8.1f | %s" $level $clock $corner \
@@ -424,11 +423,15 @@ foreach row $rows {
     fail "$level $clock $corner: no register on the clock"
   } elseif {$port_count == 0} {
     fail "$level $clock $corner: no port register on the clock"
-  } elseif {$port_skew > $port_skew_limit} {
+  } elseif {$port_skew_limit ne "" && $port_skew > $port_skew_limit} {
     fail [format "%s %s %s: port-register skew %.1f ps is over the limit of %.1f ps" $level $clock $corner $port_skew $port_skew_limit]
   }
 }
 puts "clock_report: arrivals in ps from the clock port, late, with the SDC's derates, macros left out"
-puts [format "clock_report: port-register skew limit %.1f ps at every corner" $port_skew_limit]
+if {$port_skew_limit ne ""} {
+  puts [format "clock_report: port-register skew limit %.1f ps at every corner" $port_skew_limit]
+} else {
+  puts "clock_report: no skew limit, the figures are for the record"
+}
 puts "clock_report: [expr {$failed ? {FAIL} : {PASS}}]"
 exit $failed

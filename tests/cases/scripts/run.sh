@@ -49,7 +49,7 @@ check clock_slew_limit FAIL env CLOCK_SLEW_SDC_DIR=$cases/clock_slew CLOCK_SLEW_
   openroad -exit -no_init -no_splash scripts/clock_slew.tcl
 
 # Clock skew of the bank tile's scan stage, which has no clock tree, with placement parasitics
-check clock_report_no_tree FAIL env CLOCK_REPORT_SOURCES="bank_tile build/bank_tile/3_scan.odb placement" \
+check clock_report_no_tree FAIL env CLOCK_REPORT_LIMIT=44 CLOCK_REPORT_SOURCES="bank_tile build/bank_tile/3_scan.odb placement" \
   CLOCK_REPORT_DIR=$build/clock_report_no_tree openroad -exit -no_init -no_splash scripts/clock_report.tcl
 if ! grep -q "port-register skew .* is over the limit" "$build/clock_report_no_tree.log"; then
   echo "cases: clock_report_no_tree does not fail on the port-register skew"
