@@ -593,3 +593,23 @@ Records
   ================================================================ ====== ======
 
   The new floorplan's grid takes both changes. Its drop has not been measured yet.
+
+1226-bank_tile-route
+  The bank tile rebuilt from its scan stage with the SLVT swaps finding cells by the timer's
+  instance and its clock leaves split 20 ps under the 60 ps limit (three and two leaves in two
+  passes, 54.4 ps at TT on the placement estimate). Global route -28.1 ps setup and -18.7 ps
+  hold before repair, detailed route to 0 violations in 63 minutes at six threads, -38.7 ps and
+  -11.5 ps on the extracted layout. The ECO's SLVT swaps, now 36 cells of late paths and 4 slow
+  drivers, took setup to +9.9 ps. Its reroute round for hold and 6 slew pins then stopped twice
+  in the router on a flop pin without an access point (DRT-1231), next to cells the swaps and
+  the repair had changed, first with only the changed nets unrouted and then with every net
+  within 3 µm of a changed cell unrouted as well. With a free site kept beside every new or
+  moved cell and the swaps made after the round, the round took 39 cells and 7,808 nets to
+  route again.
+
+1226-transfer_unit-route
+  The unit on its new outline (run 1226-transfer_unit-floorplan-b), detailed route at six
+  threads from the global route with no overflow: 20,129 violations after the first
+  iteration, 5,835 after the second, 1,120 after the seventh and 388 after the fifteenth,
+  about three hours in, when the stop came. Its ECO, final stage and sign-off have not run on
+  the new outline.
