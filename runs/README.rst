@@ -605,7 +605,8 @@ Records
   the repair had changed, first with only the changed nets unrouted and then with every net
   within 3 µm of a changed cell unrouted as well. With a free site kept beside every new or
   moved cell and the swaps made after the round, the round took 39 cells and 7,808 nets to
-  route again.
+  route again, and its reroute had 12,246 violations after the first iteration and 1,390 after
+  the second when the stop came. The tile has no new final layout or sign-off run.
 
 1226-transfer_unit-route
   The unit on its new outline (run 1226-transfer_unit-floorplan-b), detailed route at six
