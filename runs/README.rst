@@ -605,8 +605,16 @@ Records
   the repair had changed, first with only the changed nets unrouted and then with every net
   within 3 µm of a changed cell unrouted as well. With a free site kept beside every new or
   moved cell and the swaps made after the round, the round took 39 cells and 7,808 nets to
-  route again, and its reroute had 12,246 violations after the first iteration and 1,390 after
-  the second when the stop came. The tile has no new final layout or sign-off run.
+  route again. The reroute reached 0 violations after seven iterations, at +8.0 ps setup and
+  +2.0 ps hold, and one slow driver went to SLVT. The full sign-off (``build/signoff/bank_tile_1226``)
+  passed 23 checks, among them slack, ir, power, gatesim, rtl and equiv, and failed routing
+  (thousands of corner-spacing and enclosure markers on M2 to M5), drc and lvs (7 wires
+  missing from the GDS), electrical (a pending row with nothing under it) and clocks (141.5 ps
+  of clock slew at TT on 2 pins). The stage wrote the database after the swaps, which came
+  after the round's extraction, and extraction drops the router's patches. The clock leaf was
+  among the nets routed again beside the changed cells. The ECO now writes the last round's
+  layout before extracting it and leaves clock nets' wiring alone, and the tile needs its ECO
+  run again.
 
 1226-transfer_unit-route
   The unit on its new outline (run 1226-transfer_unit-floorplan-b), detailed route at six

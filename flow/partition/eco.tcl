@@ -9,6 +9,8 @@ if {[info exists ::env(ECO_ROUNDS)]} {
 }
 
 # Remove the wiring of every signal net that touches a cell near a new or moved cell
+# Clock nets keep their wiring. Routed again with the rest, a bank tile clock leaf reached
+# 141.5 ps of slew at TT.
 # The router builds pin access again for the cells beside a change, and with their old wiring
 # in place it stopped the bank tile's reroute on a flop pin without an access point (DRT-1231),
 # on a net that the repair had not touched.
@@ -34,7 +36,7 @@ proc unroute_beside_changed_cells {before radius} {
       if {[$cell xMax] >= $x0 && [$cell xMin] <= $x1 && [$cell yMax] >= $y0 && [$cell yMin] <= $y1} {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
             dict set nets [$net getName] $net
           }
         }
@@ -98,14 +100,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_connect
   detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
   step "$design: [detailed_route_num_drvs] routing violations"
-  write_db $build_dir/5_eco.odb
-  extract_corners $build_dir/5_eco.spef {SS TT FF}
-  report_corner_slack 5_eco_$round
+  set routed 1
+
+  # Extract only between rounds
+  # Extraction drops the router's patches, so a database written after it loses them. The
+  # last round's layout is written after the swaps below, and extracted after that.
+  if {$round < $rounds} {
+    write_db $build_dir/5_eco.odb
+    extract_corners $build_dir/5_eco.spef {SS TT FF}
+    report_corner_slack 5_eco_$round
+  }
 }
 
 # Swap late paths to SLVT last, which needs no new wiring
 # With the swaps made first, the reroute round stopped twice on a bank tile flop pin without an
-# access point (DRT-1231), beside the swapped cells.
+# access point (DRT-1231), beside the swapped cells. After a round the swaps are chosen on the
+# routed layout's extraction, with the round's new nets unextracted.
 set swapped [swap_late_paths_to_slvt SS 5]
 set restored [restore_early_path_cells $swapped FF]
 step "$design: [llength $swapped] cells of late paths swapped to SLVT, $restored of them back for hold"
@@ -113,6 +123,10 @@ set drivers [swap_slow_drivers_to_slvt SS $build_dir/5_eco_slew.rpt]
 step "$design: $drivers drivers of slow edges swapped to SLVT"
 report_corner_slack 5_eco_swap
 write_db $build_dir/5_eco.odb
+if {[info exists routed]} {
+  extract_corners $build_dir/5_eco.spef {SS TT FF}
+  report_corner_slack 5_eco
+}
 
 # Report the saved layout
 check_placement
