@@ -776,6 +776,14 @@ other M6 track over the whole partition, used or not, so that a later partition 
 short a top wire. The top routes M1 to M7 in its own area, and M6 on its tracks and M7 over the
 partitions. M8 and M9 carry power.
 
+The top does not read those M6 obstructions as part of the abstracts. The global router blocks
+M7 over a hard block whose obstructions reach M6, the layer under the top's routing limit, and
+it widens every M6 obstruction of a block by the layer's largest spacing, 72 nm, which closes
+the top's M6 tracks between them. With the obstructions in the abstracts it saw no capacity
+over the partitions at all. The top's floorplan therefore reads each abstract without its M6
+obstructions and creates the same rectangles as obstructions of its own over every copy, which
+both routers take as drawn. The floorplan rule check holds the two sets equal.
+
 The crossbar's vertical runs need the most tracks. Its smallest north-south cut is about 800
 wires: the 128-bit words and valid bits that each tile row returns to the other row's two
 tiles, about 140 request bits and about 150 write and command bits. About 940 wires pass the

@@ -28,7 +28,7 @@ build/grid_memory/1_synth.v: $(call hashes,$(grid_memory_RTL) $(GRID_MEMORY_STUB
 # Floorplan, partitions, ports, power grid and taps
 build/grid_memory/2_floorplan.odb: $(call hashes,build/grid_memory/1_synth.v $(GRID_MEMORY_LEFS) \
     $(GRID_MEMORY_ABSTRACTS)/bank_tile.grid.tcl $(GRID_MEMORY_ABSTRACTS)/transfer_unit.grid.tcl \
-    flow/grid_memory/floorplan.tcl flow/grid_memory/power.tcl $(GRID_MEMORY_SETUP))
+    flow/grid_memory/floorplan.tcl flow/grid_memory/obstructions.tcl flow/grid_memory/power.tcl $(GRID_MEMORY_SETUP))
 	$(OPENROAD) flow/grid_memory/floorplan.tcl 2>&1 | tee build/grid_memory/2_floorplan.log | grep --line-buffered -E '^\[[0-9:]+\]|ERROR|FAIL'
 
 # Placement in the channels and margins, then legalization in a session of its own

@@ -12,6 +12,9 @@ set level_databases [dict create]
 set level_floorplans [dict create]
 set level_lefs [dict create]
 
+# Rule groups of the top, its floorplan rules and its partition M6 obstructions
+set top_rules {floorplan obstructions}
+
 # Partition abstracts that the top is built with
 # An empty entry takes the partition's abstract and track grid file from the top's abstract folder.
 set abstract_levels $partition_levels
@@ -1162,6 +1165,25 @@ proc read_abstract {file partition layer_name} {
   return [dict create scale $scale width $width height $height obstructions $obstructions supply $supply]
 }
 
+# Folder of the partition abstracts that the top is built with
+proc abstract_folder {} {
+  global top_level
+  set folder [setup_value $top_level abstract_dir]
+  if {$folder eq ""} {
+    set folder build/$top_level/abstracts
+  }
+  return $folder
+}
+
+# Abstract LEF of a partition
+proc abstract_lef {partition} {
+  global abstract_files
+  if {[dict exists $abstract_files $partition]} {
+    return [dict get $abstract_files $partition]
+  }
+  return [abstract_folder]/$partition.lef
+}
+
 # Reserved M6 offset and pitch of a partition in um, from its track grid file
 proc read_track_grid {file partition} {
   if {![file exists $file]} {
@@ -1193,15 +1215,11 @@ proc read_track_grid {file partition} {
 # full width, by M6 obstructions or M6 supply pin shapes. No M6 obstruction may come within half
 # a wire and one spacing of a reserved track's centre.
 proc check_abstract {partition blocks} {
-  global abstract_files abstract_grids partition_top_layer top_level
+  global abstract_grids partition_top_layer
   set rule "abstract M6 tracks"
   set limit "own closed, top open"
-  set folder [setup_value $top_level abstract_dir]
-  if {$folder eq ""} {
-    set folder build/$top_level/abstracts
-  }
-  set file [expr {[dict exists $abstract_files $partition] ? [dict get $abstract_files $partition] : "$folder/$partition.lef"}]
-  set grid_file [expr {[dict exists $abstract_grids $partition] ? [dict get $abstract_grids $partition] : "$folder/$partition.grid.tcl"}]
+  set file [abstract_lef $partition]
+  set grid_file [expr {[dict exists $abstract_grids $partition] ? [dict get $abstract_grids $partition] : "[abstract_folder]/$partition.grid.tcl"}]
   puts "check_floorplan: reading the $partition abstract from $file"
 
   # Read the abstract, the reserved tracks and the layer rules
@@ -1321,10 +1339,184 @@ proc check_abstract {partition blocks} {
   }
 }
 
+# Place a rectangle of a partition's own frame on the top, as {xMin yMin xMax yMax}
+# A mirrored copy flips the rectangle inside its outline, and the outline's lower left corner
+# lies on the copy's bounding box origin.
+proc place_rectangle {rectangle orientation x y width height} {
+  lassign $rectangle x0 y0 x1 y1
+  if {$orientation in {MY R180}} {
+    lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+  }
+  if {$orientation in {MX R180}} {
+    lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+  }
+  return [list [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+}
+
+# Rectangles in database units as text in um
+proc rectangle_text {block rectangle} {
+  lassign [lmap value $rectangle {um $block $value}] x0 y0 x1 y1
+  return [format "x %.3f to %.3f, y %.3f to %.3f um" $x0 $x1 $y0 $y1]
+}
+
+# Partition M6 obstructions at the top
+# The top reads each abstract without its M6 obstructions and puts the same shapes into its
+# floorplan as obstructions of its own, since the global router would block M7 over the
+# partition and widen each shape. The top's M6 obstructions over each copy must therefore be
+# the abstract's, placed, with none missing and none extra. An obstruction that crosses the
+# outline counts as extra. The placement is first tried on one pin of the copy against the
+# database's own, so that a mirroring fault shared by the floorplan and this check shows.
+proc check_obstructions {level block} {
+  global partition_top_layer
+  set rule "partition M6 obstructions"
+  set limit "as the abstract"
+  set tech [[$block getDataBase] getTech]
+  set layer [$tech findLayer $partition_top_layer]
+  set units [$tech getDbUnitsPerMicron]
+
+  # Find the partitions
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions $inst
+    }
+  }
+  if {[llength $partitions] == 0} {
+    report_rule $rule $level "no partitions placed" $limit FAIL
+    return
+  }
+  if {$layer eq "NULL"} {
+    report_rule $rule $level "no $partition_top_layer in the technology" $limit FAIL
+    return
+  }
+
+  # Collect the top's M6 obstructions
+  set obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $layer} {
+      lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  puts "check_floorplan: $level has [llength $obstructions] $partition_top_layer obstructions"
+
+  # Check each partition copy
+  set abstracts [dict create]
+  foreach inst $partitions {
+    set master [$inst getMaster]
+    set partition [$master getName]
+    set name [$inst getName]
+    set orientation [$inst getOrient]
+    set outline [$inst getBBox]
+    set x [$outline xMin]
+    set y [$outline yMin]
+
+    # Read each abstract once
+    if {![dict exists $abstracts $partition]} {
+      set file [abstract_lef $partition]
+      puts "check_floorplan: reading the $partition abstract's $partition_top_layer obstructions from $file"
+      if {[catch {read_abstract $file $partition $partition_top_layer} abstract]} {
+        set abstract [dict create error $abstract]
+      }
+      dict set abstracts $partition $abstract
+    }
+    set abstract [dict get $abstracts $partition]
+    if {[dict exists $abstract error]} {
+      report_rule $rule $name "abstract not read: [dict get $abstract error]" $limit FAIL
+      continue
+    }
+    if {$orientation ni {R0 MY MX R180}} {
+      report_rule $rule $name "orientation $orientation not read" $limit FAIL
+      continue
+    }
+
+    # Match the abstract's outline to the copy's
+    set scale [dict get $abstract scale]
+    set width [expr {round(double([dict get $abstract width]) * $units / $scale)}]
+    set height [expr {round(double([dict get $abstract height]) * $units / $scale)}]
+    if {$width != [$outline getDX] || $height != [$outline getDY]} {
+      report_rule $rule $name [format "abstract outline %.3f x %.3f um, copy %.3f x %.3f um" \
+        [um $block $width] [um $block $height] [um $block [$outline getDX]] [um $block [$outline getDY]]] $limit FAIL
+      continue
+    }
+
+    # Try the placement on one pin
+    set iterm [lindex [$inst getITerms] 0]
+    if {$iterm eq ""} {
+      report_rule $rule $name "no pin to try the placement on" $limit FAIL
+      continue
+    }
+    set pin [[$iterm getMTerm] getBBox]
+    set placed [place_rectangle [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] $orientation $x $y $width $height]
+    set pin [$iterm getBBox]
+    if {$placed ne [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]} {
+      report_rule $rule $name "placement differs from the database's at pin [[$iterm getMTerm] getName]" $limit FAIL
+      continue
+    }
+
+    # Place the abstract's M6 obstructions
+    set expected [dict create]
+    foreach rectangle [dict get $abstract obstructions] {
+      set rectangle [lmap value $rectangle {expr {round(double($value) * $units / $scale)}}]
+      dict incr expected [place_rectangle $rectangle $orientation $x $y $width $height]
+    }
+
+    # Collect the top's M6 obstructions over the outline
+    set found [dict create]
+    foreach rectangle $obstructions {
+      lassign $rectangle x0 y0 x1 y1
+      if {$x0 < [$outline xMax] && $x1 > [$outline xMin] && $y0 < [$outline yMax] && $y1 > [$outline yMin]} {
+        dict incr found $rectangle
+      }
+    }
+
+    # Compare both, counting repeated rectangles
+    set missing {}
+    set extra {}
+    dict for {rectangle count} $expected {
+      set have [expr {[dict exists $found $rectangle] ? [dict get $found $rectangle] : 0}]
+      for {set copy $have} {$copy < $count} {incr copy} {
+        lappend missing $rectangle
+      }
+    }
+    dict for {rectangle count} $found {
+      set have [expr {[dict exists $expected $rectangle] ? [dict get $expected $rectangle] : 0}]
+      for {set copy $have} {$copy < $count} {incr copy} {
+        lappend extra $rectangle
+      }
+    }
+    set expected_count [tcl::mathop::+ 0 {*}[dict values $expected]]
+    set found_count [tcl::mathop::+ 0 {*}[dict values $found]]
+
+    # Report the rule and the first rectangles that break it
+    set figure [format "%s, %d expected, %d found, %d missing, %d extra" $orientation $expected_count $found_count [llength $missing] [llength $extra]]
+    report_rule $rule $name $figure $limit [verdict {$expected_count > 0 && [llength $missing] == 0 && [llength $extra] == 0}]
+    foreach {kind rectangles} [list missing $missing extra $extra] {
+      set rectangles [lsort -integer -index 0 $rectangles]
+      set rectangles [lsort -integer -index 1 $rectangles]
+      foreach rectangle [lrange $rectangles 0 4] {
+        puts "check_floorplan: $name, $partition_top_layer obstruction $kind at [rectangle_text $block $rectangle]"
+      }
+      if {[llength $rectangles] > 5} {
+        puts "check_floorplan: $name, [expr {[llength $rectangles] - 5}] more $partition_top_layer obstructions $kind"
+      }
+    }
+  }
+}
+
 # Load every level
+set floorplan_levels {}
+foreach level $check_levels {
+  if {$level ne $top_level || "floorplan" in $top_rules} {
+    lappend floorplan_levels $level
+  }
+}
 set scope {}
-if {[llength $check_levels] > 0} {
-  lappend scope "floorplan rules on [join $check_levels {, }]"
+if {[llength $floorplan_levels] > 0} {
+  lappend scope "floorplan rules on [join $floorplan_levels {, }]"
+}
+if {$top_level in $check_levels && "obstructions" in $top_rules} {
+  lappend scope "partition M6 obstruction rules on $top_level"
 }
 if {[llength $abstract_levels] > 0} {
   lappend scope "abstract rules on [join $abstract_levels {, }]"
@@ -1356,7 +1548,12 @@ foreach level $check_levels {
     continue
   }
   if {$level eq $top_level} {
-    check_top $level $block $blocks
+    if {"floorplan" in $top_rules} {
+      check_top $level $block $blocks
+    }
+    if {"obstructions" in $top_rules} {
+      check_obstructions $level $block
+    }
   } else {
     check_partition $level $block [dict get $floorplan_blocks $level]
   }

@@ -359,17 +359,6 @@ proc release_regions {} {
   return $count
 }
 
-# Whether a partition's abstract blocks a routing layer anywhere
-proc partition_blocks_layer {master layer_name} {
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getName] eq $layer_name} {
-      return 1
-    }
-  }
-  return 0
-}
-
 # Drive each far-reaching partition output through a strong buffer at its pin
 # Cells cannot stand over a partition, so a partition output whose loads lie across the
 # partition, such as a chain's scan output on its way to the die edge, would otherwise drive
@@ -603,18 +592,79 @@ proc congestion_count {file} {
   return $count
 }
 
-# Leave each partition two M6 tracks in three where its abstract does not block them
-# An abstract from a placed partition has no M6 wiring yet. One from its final layout blocks
-# its own wires, and needs no adjustment.
-proc keep_partition_m6_tracks {} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [partition_blocks_layer $master M6]} {
+# Check that every partition copy has its M6 obstructions in the floorplan
+proc check_partition_m6_obstructions {} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set box [$inst getBBox]
-    set outline [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
-    set_global_routing_region_adjustment $outline -layer M6 -adjustment 0.67
-    step "grid_memory: [$inst getName] has no M6 obstruction, two M6 tracks in three kept back over it"
+    set outline [$inst getBBox]
+    set inside 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x0 >= [$outline xMin] && $x1 <= [$outline xMax] && $y0 >= [$outline yMin] && $y1 <= [$outline yMax]} {
+        incr inside
+      }
+    }
+    require {$inside > 0} "[$inst getName] has no M6 obstructions in the floorplan"
+    step "grid_memory: [$inst getName] has $inside M6 obstructions over its own tracks"
   }
+}
+
+# Take the partitions' M6 obstructions out for a global route, keeping one track in three
+# The global router counts each obstruction strip as three M6 tracks, though it covers two,
+# which closed the top's track between strips in most global cells. While it routes, the
+# strips give way to a capacity adjustment that keeps three of every eight or nine tracks,
+# the top's share. Returns the number of strips taken out.
+proc lift_partition_m6_obstructions {} {
+  set block [ord::get_db_block]
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend outlines [$inst getBBox]
+    }
+  }
+  set ::lifted_m6_obstructions {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} {
+      continue
+    }
+    foreach outline $outlines {
+      if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] && [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
+        lappend ::lifted_m6_obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbObstruction_destroy $obstruction
+        break
+      }
+    }
+  }
+  # Adjust once a session, since the router applies every adjustment that it is given
+  if {![info exists ::m6_regions_adjusted]} {
+    foreach outline $outlines {
+      set region [lmap value [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] {ord::dbu_to_microns $value}]
+      set_global_routing_region_adjustment $region -layer M6 -adjustment 0.62
+    }
+    set ::m6_regions_adjusted 1
+  }
+  step "grid_memory: [llength $::lifted_m6_obstructions] partition M6 obstructions lifted for the global route"
+  return [llength $::lifted_m6_obstructions]
+}
+
+# Put the partitions' M6 obstructions back before the database is written
+proc restore_partition_m6_obstructions {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer M6]
+  foreach box $::lifted_m6_obstructions {
+    odb::dbObstruction_create $block $layer {*}$box
+  }
+  step "grid_memory: [llength $::lifted_m6_obstructions] partition M6 obstructions restored"
+  set ::lifted_m6_obstructions {}
 }

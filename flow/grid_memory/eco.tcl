@@ -48,6 +48,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   step "grid_memory: repair round $round"
   set nets_before [net_signatures]
   set cells_before [placed_cells]
+  lift_partition_m6_obstructions
   global_route -start_incremental
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5
@@ -55,6 +56,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set unrouted [unroute_changed_nets $nets_before]
   step "grid_memory: $changed cells new or moved, $unrouted nets to route again"
   global_route -end_incremental -allow_congestion
+  restore_partition_m6_obstructions
   global_connect
   detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
   step "grid_memory: [detailed_route_num_drvs] routing violations"

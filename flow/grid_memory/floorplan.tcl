@@ -2,12 +2,16 @@
 
 source flow/lib.tcl
 source flow/grid_memory/setup.tcl
+source flow/grid_memory/obstructions.tcl
 
 # Read the kit, the partition abstracts and the netlist
+# Each abstract is read without its M6 obstructions, which the floorplan takes over below.
 step "grid_memory: reading the netlist"
 read_kit SS $macros
+set m6_shapes [dict create]
 foreach partition $partitions {
-  read_lef $abstract_dir/$partition.lef
+  dict set m6_shapes $partition [split_abstract_m6 $abstract_dir/$partition.lef $abstract_dir/$partition.routing.lef]
+  read_lef $abstract_dir/$partition.routing.lef
   source $abstract_dir/$partition.grid.tcl
 }
 read_verilog $build_dir/1_synth.v
@@ -165,6 +169,15 @@ source flow/grid_memory/power.tcl
 # Well taps and end caps in the channels and margins
 step "grid_memory: taps"
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 1 -halo_width_y 1
+
+# Obstruct the partitions' own M6 tracks in the floorplan
+# The shapes are the abstracts' M6 obstructions over each copy, so that the top routes over a
+# partition only on its reserved M6 tracks and on M7.
+dict for {partition shapes} $m6_shapes {
+  require {[llength $shapes] > 0} "$partition abstract has no M6 obstructions"
+  set count [add_partition_m6_obstructions $partition $shapes]
+  step "grid_memory: $count M6 obstructions over the copies of $partition"
+}
 
 # Report the partition origins
 foreach {instance master orientation} $partition_instances {

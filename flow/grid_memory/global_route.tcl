@@ -39,8 +39,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Leave each partition two M6 tracks in three where its abstract does not block them
-keep_partition_m6_tracks
+# Check the partitions' own M6 tracks for obstructions, and lift them while routing
+check_partition_m6_obstructions
+lift_partition_m6_obstructions
 
 # Take the tree's non-default rule off the clock nets
 # With it, the router spends round after round of its extra iterations dropping the rule from
@@ -87,5 +88,6 @@ global_route -allow_congestion -congestion_iterations 10 -congestion_report_file
 # Hold repair follows in a session of its own, in global_route_hold.tcl.
 estimate_parasitics -global_routing
 report_corner_slack 5_global_setup
+restore_partition_m6_obstructions
 write_db $build_dir/5_1_global_setup.odb
 step "grid_memory: wrote $build_dir/5_1_global_setup.odb"

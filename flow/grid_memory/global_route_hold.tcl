@@ -27,7 +27,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 set_global_routing_layer_adjustment M6 $m6_adjustment
 set_global_routing_layer_adjustment M7 $m7_adjustment
-keep_partition_m6_tracks
+check_partition_m6_obstructions
+lift_partition_m6_obstructions
 
 # Repair hold at the fast corner and route the changed nets
 # The incremental route must allow congestion. Outside one, the resizer's estimate of a new
@@ -39,6 +40,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 5
 detailed_placement -max_displacement {150 60}
 global_route -end_incremental -allow_congestion
+restore_partition_m6_obstructions
 global_connect
 check_placement
 
