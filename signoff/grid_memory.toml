@@ -109,5 +109,5 @@ output_ns = [0.0, 4.0]
 
 # Bumps of 16 um on a 50 um grid for each supply, written by scripts/bump_sources.tcl from the floorplan
 [power]
-sources.VDD = [["M9", 8.250, 19.000], ["M9", 8.250, 22.000], ["M9", 8.250, 25.000], ["M9", 8.250, 28.000], ["M9", 8.250, 31.000], ["M9", 58.250, 19.000], ["M9", 58.250, 22.000], ["M9", 58.250, 25.000], ["M9", 58.250, 28.000], ["M9", 58.250, 31.000], ["M9", 108.250, 19.000], ["M9", 108.250, 22.000], ["M9", 108.250, 25.000], ["M9", 108.250, 28.000], ["M9", 108.250, 31.000], ["M9", 158.250, 19.000], ["M9", 158.250, 22.000], ["M9", 158.250, 25.000], ["M9", 158.250, 28.000], ["M9", 158.250, 31.000], ["M9", 208.250, 19.000], ["M9", 208.250, 22.000], ["M9", 208.250, 25.000], ["M9", 208.250, 28.000], ["M9", 208.250, 31.000], ["M9", 258.250, 19.000], ["M9", 258.250, 22.000], ["M9", 258.250, 25.000], ["M9", 258.250, 28.000], ["M9", 258.250, 31.000], ["M9", 308.250, 19.000], ["M9", 308.250, 22.000], ["M9", 308.250, 25.000], ["M9", 308.250, 28.000], ["M9", 308.250, 31.000], ["M9", 8.250, 69.000], ["M9", 8.250, 72.000], ["M9", 8.250, 75.000], ["M9", 8.250, 78.000], ["M9", 8.250, 81.000], ["M9", 58.250, 69.000], ["M9", 58.250, 72.000], ["M9", 58.250, 75.000], ["M9", 58.250, 78.000], ["M9", 58.250, 81.000], ["M9", 108.250, 69.000], ["M9", 108.250, 72.000], ["M9", 108.250, 75.000], ["M9", 108.250, 78.000], ["M9", 108.250, 81.000], ["M9", 158.250, 69.000], ["M9", 158.250, 72.000], ["M9", 158.250, 75.000], ["M9", 158.250, 78.000], ["M9", 158.250, 81.000], ["M9", 208.250, 69.000], ["M9", 208.250, 72.000], ["M9", 208.250, 75.000], ["M9", 208.250, 78.000], ["M9", 208.250, 81.000], ["M9", 258.250, 69.000], ["M9", 258.250, 72.000], ["M9", 258.250, 75.000], ["M9", 258.250, 78.000], ["M9", 258.250, 81.000], ["M9", 308.250, 69.000], ["M9", 308.250, 72.000], ["M9", 308.250, 75.000], ["M9", 308.250, 78.000], ["M9", 308.250, 81.000], ["M9", 8.250, 119.000], ["M9", 8.250, 122.000], ["M9", 8.250, 125.000], ["M9", 8.250, 128.000], ["M9", 8.250, 131.000], ["M9", 58.250, 119.000], ["M9", 58.250, 122.000], ["M9", 58.250, 125.000], ["M9", 58.250, 128.000], ["M9", 58.250, 131.000], ["M9", 108.250, 119.000], ["M9", 108.250, 122.000], ["M9", 108.250, 125.000], ["M9", 108.250, 128.000], ["M9", 108.250, 131.000], ["M9", 158.250, 119.000], ["M9", 158.250, 122.000], ["M9", 158.250, 125.000], ["M9", 158.250, 128.000], ["M9", 158.250, 131.000], ["M9", 208.250, 119.000], ["M9", 208.250, 122.000], ["M9", 208.250, 125.000], ["M9", 208.250, 128.000], ["M9", 208.250, 131.000], ["M9", 258.250, 119.000], ["M9", 258.250, 122.000], ["M9", 258.250, 125.000], ["M9", 258.250, 128.000], ["M9", 258.250, 131.000], ["M9", 308.250, 119.000], ["M9", 308.250, 122.000], ["M9", 308.250, 125.000], ["M9", 308.250, 128.000], ["M9", 308.250, 131.000], ["M9", 8.250, 169.000], ["M9", 8.250, 172.000], ["M9", 8.250, 175.000], ["M9", 8.250, 178.000], ["M9", 8.250, 181.000], ["M9", 58.250, 169.000], ["M9", 58.250, 172.000], ["M9", 58.250, 175.000], ["M9", 58.250, 178.000], ["M9", 58.250, 181.000], ["M9", 108.250, 169.000], ["M9", 108.250, 172.000], ["M9", 108.250, 175.000], ["M9", 108.250, 178.000], ["M9", 108.250, 181.000], ["M9", 158.250, 169.000], ["M9", 158.250, 172.000], ["M9", 158.250, 175.000], ["M9", 158.250, 178.000], ["M9", 158.250, 181.000], ["M9", 208.250, 169.000], ["M9", 208.250, 172.000], ["M9", 208.250, 175.000], ["M9", 208.250, 178.000], ["M9", 208.250, 181.000], ["M9", 258.250, 169.000], ["M9", 258.250, 172.000], ["M9", 258.250, 175.000], ["M9", 258.250, 178.000], ["M9", 258.250, 181.000], ["M9", 308.250, 169.000], ["M9", 308.250, 172.000], ["M9", 308.250, 175.000], ["M9", 308.250, 178.000], ["M9", 308.250, 181.000], ["M9", 8.250, 219.000], ["M9", 8.250, 222.000], ["M9", 8.250, 225.000], ["M9", 8.250, 228.000], ["M9", 8.250, 231.000], ["M9", 58.250, 219.000], ["M9", 58.250, 222.000], ["M9", 58.250, 225.000], ["M9", 58.250, 228.000], ["M9", 58.250, 231.000], ["M9", 108.250, 219.000], ["M9", 108.250, 222.000], ["M9", 108.250, 225.000], ["M9", 108.250, 228.000], ["M9", 108.250, 231.000], ["M9", 158.250, 219.000], ["M9", 158.250, 222.000], ["M9", 158.250, 225.000], ["M9", 158.250, 228.000], ["M9", 158.250, 231.000], ["M9", 208.250, 219.000], ["M9", 208.250, 222.000], ["M9", 208.250, 225.000], ["M9", 208.250, 228.000], ["M9", 208.250, 231.000], ["M9", 258.250, 219.000], ["M9", 258.250, 222.000], ["M9", 258.250, 225.000], ["M9", 258.250, 228.000], ["M9", 258.250, 231.000], ["M9", 308.250, 219.000], ["M9", 308.250, 222.000], ["M9", 308.250, 225.000], ["M9", 308.250, 228.000], ["M9", 308.250, 231.000], ["M9", 8.250, 269.000], ["M9", 8.250, 272.000], ["M9", 8.250, 275.000], ["M9", 8.250, 278.000], ["M9", 58.250, 269.000], ["M9", 58.250, 272.000], ["M9", 58.250, 275.000], ["M9", 58.250, 278.000], ["M9", 108.250, 269.000], ["M9", 108.250, 272.000], ["M9", 108.250, 275.000], ["M9", 108.250, 278.000], ["M9", 158.250, 269.000], ["M9", 158.250, 272.000], ["M9", 158.250, 275.000], ["M9", 158.250, 278.000], ["M9", 208.250, 269.000], ["M9", 208.250, 272.000], ["M9", 208.250, 275.000], ["M9", 208.250, 278.000], ["M9", 258.250, 269.000], ["M9", 258.250, 272.000], ["M9", 258.250, 275.000], ["M9", 258.250, 278.000], ["M9", 308.250, 269.000], ["M9", 308.250, 272.000], ["M9", 308.250, 275.000], ["M9", 308.250, 278.000]]
-sources.VSS = [["M9", 39.500, 19.000], ["M9", 39.500, 22.000], ["M9", 39.500, 25.000], ["M9", 39.500, 28.000], ["M9", 39.500, 31.000], ["M9", 89.500, 19.000], ["M9", 89.500, 22.000], ["M9", 89.500, 25.000], ["M9", 89.500, 28.000], ["M9", 89.500, 31.000], ["M9", 139.500, 19.000], ["M9", 139.500, 22.000], ["M9", 139.500, 25.000], ["M9", 139.500, 28.000], ["M9", 139.500, 31.000], ["M9", 189.500, 19.000], ["M9", 189.500, 22.000], ["M9", 189.500, 25.000], ["M9", 189.500, 28.000], ["M9", 189.500, 31.000], ["M9", 239.500, 19.000], ["M9", 239.500, 22.000], ["M9", 239.500, 25.000], ["M9", 239.500, 28.000], ["M9", 239.500, 31.000], ["M9", 289.500, 19.000], ["M9", 289.500, 22.000], ["M9", 289.500, 25.000], ["M9", 289.500, 28.000], ["M9", 289.500, 31.000], ["M9", 339.500, 19.000], ["M9", 339.500, 22.000], ["M9", 339.500, 25.000], ["M9", 339.500, 28.000], ["M9", 339.500, 31.000], ["M9", 39.500, 69.000], ["M9", 39.500, 72.000], ["M9", 39.500, 75.000], ["M9", 39.500, 78.000], ["M9", 39.500, 81.000], ["M9", 89.500, 69.000], ["M9", 89.500, 72.000], ["M9", 89.500, 75.000], ["M9", 89.500, 78.000], ["M9", 89.500, 81.000], ["M9", 139.500, 69.000], ["M9", 139.500, 72.000], ["M9", 139.500, 75.000], ["M9", 139.500, 78.000], ["M9", 139.500, 81.000], ["M9", 189.500, 69.000], ["M9", 189.500, 72.000], ["M9", 189.500, 75.000], ["M9", 189.500, 78.000], ["M9", 189.500, 81.000], ["M9", 239.500, 69.000], ["M9", 239.500, 72.000], ["M9", 239.500, 75.000], ["M9", 239.500, 78.000], ["M9", 239.500, 81.000], ["M9", 289.500, 69.000], ["M9", 289.500, 72.000], ["M9", 289.500, 75.000], ["M9", 289.500, 78.000], ["M9", 289.500, 81.000], ["M9", 339.500, 69.000], ["M9", 339.500, 72.000], ["M9", 339.500, 75.000], ["M9", 339.500, 78.000], ["M9", 339.500, 81.000], ["M9", 39.500, 119.000], ["M9", 39.500, 122.000], ["M9", 39.500, 125.000], ["M9", 39.500, 128.000], ["M9", 39.500, 131.000], ["M9", 89.500, 119.000], ["M9", 89.500, 122.000], ["M9", 89.500, 125.000], ["M9", 89.500, 128.000], ["M9", 89.500, 131.000], ["M9", 139.500, 119.000], ["M9", 139.500, 122.000], ["M9", 139.500, 125.000], ["M9", 139.500, 128.000], ["M9", 139.500, 131.000], ["M9", 189.500, 119.000], ["M9", 189.500, 122.000], ["M9", 189.500, 125.000], ["M9", 189.500, 128.000], ["M9", 189.500, 131.000], ["M9", 239.500, 119.000], ["M9", 239.500, 122.000], ["M9", 239.500, 125.000], ["M9", 239.500, 128.000], ["M9", 239.500, 131.000], ["M9", 289.500, 119.000], ["M9", 289.500, 122.000], ["M9", 289.500, 125.000], ["M9", 289.500, 128.000], ["M9", 289.500, 131.000], ["M9", 339.500, 119.000], ["M9", 339.500, 122.000], ["M9", 339.500, 125.000], ["M9", 339.500, 128.000], ["M9", 339.500, 131.000], ["M9", 39.500, 169.000], ["M9", 39.500, 172.000], ["M9", 39.500, 175.000], ["M9", 39.500, 178.000], ["M9", 39.500, 181.000], ["M9", 89.500, 169.000], ["M9", 89.500, 172.000], ["M9", 89.500, 175.000], ["M9", 89.500, 178.000], ["M9", 89.500, 181.000], ["M9", 139.500, 169.000], ["M9", 139.500, 172.000], ["M9", 139.500, 175.000], ["M9", 139.500, 178.000], ["M9", 139.500, 181.000], ["M9", 189.500, 169.000], ["M9", 189.500, 172.000], ["M9", 189.500, 175.000], ["M9", 189.500, 178.000], ["M9", 189.500, 181.000], ["M9", 239.500, 169.000], ["M9", 239.500, 172.000], ["M9", 239.500, 175.000], ["M9", 239.500, 178.000], ["M9", 239.500, 181.000], ["M9", 289.500, 169.000], ["M9", 289.500, 172.000], ["M9", 289.500, 175.000], ["M9", 289.500, 178.000], ["M9", 289.500, 181.000], ["M9", 339.500, 169.000], ["M9", 339.500, 172.000], ["M9", 339.500, 175.000], ["M9", 339.500, 178.000], ["M9", 339.500, 181.000], ["M9", 39.500, 219.000], ["M9", 39.500, 222.000], ["M9", 39.500, 225.000], ["M9", 39.500, 228.000], ["M9", 39.500, 231.000], ["M9", 89.500, 219.000], ["M9", 89.500, 222.000], ["M9", 89.500, 225.000], ["M9", 89.500, 228.000], ["M9", 89.500, 231.000], ["M9", 139.500, 219.000], ["M9", 139.500, 222.000], ["M9", 139.500, 225.000], ["M9", 139.500, 228.000], ["M9", 139.500, 231.000], ["M9", 189.500, 219.000], ["M9", 189.500, 222.000], ["M9", 189.500, 225.000], ["M9", 189.500, 228.000], ["M9", 189.500, 231.000], ["M9", 239.500, 219.000], ["M9", 239.500, 222.000], ["M9", 239.500, 225.000], ["M9", 239.500, 228.000], ["M9", 239.500, 231.000], ["M9", 289.500, 219.000], ["M9", 289.500, 222.000], ["M9", 289.500, 225.000], ["M9", 289.500, 228.000], ["M9", 289.500, 231.000], ["M9", 339.500, 219.000], ["M9", 339.500, 222.000], ["M9", 339.500, 225.000], ["M9", 339.500, 228.000], ["M9", 339.500, 231.000], ["M9", 39.500, 269.000], ["M9", 39.500, 272.000], ["M9", 39.500, 275.000], ["M9", 39.500, 278.000], ["M9", 89.500, 269.000], ["M9", 89.500, 272.000], ["M9", 89.500, 275.000], ["M9", 89.500, 278.000], ["M9", 139.500, 269.000], ["M9", 139.500, 272.000], ["M9", 139.500, 275.000], ["M9", 139.500, 278.000], ["M9", 189.500, 269.000], ["M9", 189.500, 272.000], ["M9", 189.500, 275.000], ["M9", 189.500, 278.000], ["M9", 239.500, 269.000], ["M9", 239.500, 272.000], ["M9", 239.500, 275.000], ["M9", 239.500, 278.000], ["M9", 289.500, 269.000], ["M9", 289.500, 272.000], ["M9", 289.500, 275.000], ["M9", 289.500, 278.000], ["M9", 339.500, 269.000], ["M9", 339.500, 272.000], ["M9", 339.500, 275.000], ["M9", 339.500, 278.000]]
+sources.VDD = [["M9", 8.250, 19.000], ["M9", 8.250, 22.000], ["M9", 8.250, 25.000], ["M9", 8.250, 28.000], ["M9", 8.250, 31.000], ["M9", 58.250, 19.000], ["M9", 58.250, 22.000], ["M9", 58.250, 25.000], ["M9", 58.250, 28.000], ["M9", 58.250, 31.000], ["M9", 108.250, 19.000], ["M9", 108.250, 22.000], ["M9", 108.250, 25.000], ["M9", 108.250, 28.000], ["M9", 108.250, 31.000], ["M9", 158.250, 19.000], ["M9", 158.250, 22.000], ["M9", 158.250, 25.000], ["M9", 158.250, 28.000], ["M9", 158.250, 31.000], ["M9", 208.250, 19.000], ["M9", 208.250, 22.000], ["M9", 208.250, 25.000], ["M9", 208.250, 28.000], ["M9", 208.250, 31.000], ["M9", 258.250, 19.000], ["M9", 258.250, 22.000], ["M9", 258.250, 25.000], ["M9", 258.250, 28.000], ["M9", 258.250, 31.000], ["M9", 8.250, 69.000], ["M9", 8.250, 72.000], ["M9", 8.250, 75.000], ["M9", 8.250, 78.000], ["M9", 8.250, 81.000], ["M9", 58.250, 69.000], ["M9", 58.250, 72.000], ["M9", 58.250, 75.000], ["M9", 58.250, 78.000], ["M9", 58.250, 81.000], ["M9", 108.250, 69.000], ["M9", 108.250, 72.000], ["M9", 108.250, 75.000], ["M9", 108.250, 78.000], ["M9", 108.250, 81.000], ["M9", 158.250, 69.000], ["M9", 158.250, 72.000], ["M9", 158.250, 75.000], ["M9", 158.250, 78.000], ["M9", 158.250, 81.000], ["M9", 208.250, 69.000], ["M9", 208.250, 72.000], ["M9", 208.250, 75.000], ["M9", 208.250, 78.000], ["M9", 208.250, 81.000], ["M9", 258.250, 69.000], ["M9", 258.250, 72.000], ["M9", 258.250, 75.000], ["M9", 258.250, 78.000], ["M9", 258.250, 81.000], ["M9", 8.250, 119.000], ["M9", 8.250, 122.000], ["M9", 8.250, 125.000], ["M9", 8.250, 128.000], ["M9", 8.250, 131.000], ["M9", 58.250, 119.000], ["M9", 58.250, 122.000], ["M9", 58.250, 125.000], ["M9", 58.250, 128.000], ["M9", 58.250, 131.000], ["M9", 108.250, 119.000], ["M9", 108.250, 122.000], ["M9", 108.250, 125.000], ["M9", 108.250, 128.000], ["M9", 108.250, 131.000], ["M9", 158.250, 119.000], ["M9", 158.250, 122.000], ["M9", 158.250, 125.000], ["M9", 158.250, 128.000], ["M9", 158.250, 131.000], ["M9", 208.250, 119.000], ["M9", 208.250, 122.000], ["M9", 208.250, 125.000], ["M9", 208.250, 128.000], ["M9", 208.250, 131.000], ["M9", 258.250, 119.000], ["M9", 258.250, 122.000], ["M9", 258.250, 125.000], ["M9", 258.250, 128.000], ["M9", 258.250, 131.000], ["M9", 8.250, 169.000], ["M9", 8.250, 172.000], ["M9", 8.250, 175.000], ["M9", 8.250, 178.000], ["M9", 8.250, 181.000], ["M9", 58.250, 169.000], ["M9", 58.250, 172.000], ["M9", 58.250, 175.000], ["M9", 58.250, 178.000], ["M9", 58.250, 181.000], ["M9", 108.250, 169.000], ["M9", 108.250, 172.000], ["M9", 108.250, 175.000], ["M9", 108.250, 178.000], ["M9", 108.250, 181.000], ["M9", 158.250, 169.000], ["M9", 158.250, 172.000], ["M9", 158.250, 175.000], ["M9", 158.250, 178.000], ["M9", 158.250, 181.000], ["M9", 208.250, 169.000], ["M9", 208.250, 172.000], ["M9", 208.250, 175.000], ["M9", 208.250, 178.000], ["M9", 208.250, 181.000], ["M9", 258.250, 169.000], ["M9", 258.250, 172.000], ["M9", 258.250, 175.000], ["M9", 258.250, 178.000], ["M9", 258.250, 181.000], ["M9", 8.250, 219.000], ["M9", 8.250, 222.000], ["M9", 8.250, 225.000], ["M9", 8.250, 228.000], ["M9", 8.250, 231.000], ["M9", 58.250, 219.000], ["M9", 58.250, 222.000], ["M9", 58.250, 225.000], ["M9", 58.250, 228.000], ["M9", 58.250, 231.000], ["M9", 108.250, 219.000], ["M9", 108.250, 222.000], ["M9", 108.250, 225.000], ["M9", 108.250, 228.000], ["M9", 108.250, 231.000], ["M9", 158.250, 219.000], ["M9", 158.250, 222.000], ["M9", 158.250, 225.000], ["M9", 158.250, 228.000], ["M9", 158.250, 231.000], ["M9", 208.250, 219.000], ["M9", 208.250, 222.000], ["M9", 208.250, 225.000], ["M9", 208.250, 228.000], ["M9", 208.250, 231.000], ["M9", 258.250, 219.000], ["M9", 258.250, 222.000], ["M9", 258.250, 225.000], ["M9", 258.250, 228.000], ["M9", 258.250, 231.000], ["M9", 8.250, 269.000], ["M9", 8.250, 272.000], ["M9", 8.250, 275.000], ["M9", 8.250, 278.000], ["M9", 8.250, 281.000], ["M9", 58.250, 269.000], ["M9", 58.250, 272.000], ["M9", 58.250, 275.000], ["M9", 58.250, 278.000], ["M9", 58.250, 281.000], ["M9", 108.250, 269.000], ["M9", 108.250, 272.000], ["M9", 108.250, 275.000], ["M9", 108.250, 278.000], ["M9", 108.250, 281.000], ["M9", 158.250, 269.000], ["M9", 158.250, 272.000], ["M9", 158.250, 275.000], ["M9", 158.250, 278.000], ["M9", 158.250, 281.000], ["M9", 208.250, 269.000], ["M9", 208.250, 272.000], ["M9", 208.250, 275.000], ["M9", 208.250, 278.000], ["M9", 208.250, 281.000], ["M9", 258.250, 269.000], ["M9", 258.250, 272.000], ["M9", 258.250, 275.000], ["M9", 258.250, 278.000], ["M9", 258.250, 281.000], ["M9", 8.250, 319.000], ["M9", 8.250, 322.000], ["M9", 8.250, 325.000], ["M9", 58.250, 319.000], ["M9", 58.250, 322.000], ["M9", 58.250, 325.000], ["M9", 108.250, 319.000], ["M9", 108.250, 322.000], ["M9", 108.250, 325.000], ["M9", 158.250, 319.000], ["M9", 158.250, 322.000], ["M9", 158.250, 325.000], ["M9", 208.250, 319.000], ["M9", 208.250, 322.000], ["M9", 208.250, 325.000], ["M9", 258.250, 319.000], ["M9", 258.250, 322.000], ["M9", 258.250, 325.000]]
+sources.VSS = [["M9", 39.500, 19.000], ["M9", 39.500, 22.000], ["M9", 39.500, 25.000], ["M9", 39.500, 28.000], ["M9", 39.500, 31.000], ["M9", 89.500, 19.000], ["M9", 89.500, 22.000], ["M9", 89.500, 25.000], ["M9", 89.500, 28.000], ["M9", 89.500, 31.000], ["M9", 139.500, 19.000], ["M9", 139.500, 22.000], ["M9", 139.500, 25.000], ["M9", 139.500, 28.000], ["M9", 139.500, 31.000], ["M9", 189.500, 19.000], ["M9", 189.500, 22.000], ["M9", 189.500, 25.000], ["M9", 189.500, 28.000], ["M9", 189.500, 31.000], ["M9", 239.500, 19.000], ["M9", 239.500, 22.000], ["M9", 239.500, 25.000], ["M9", 239.500, 28.000], ["M9", 239.500, 31.000], ["M9", 289.500, 19.000], ["M9", 289.500, 22.000], ["M9", 289.500, 25.000], ["M9", 289.500, 28.000], ["M9", 289.500, 31.000], ["M9", 39.500, 69.000], ["M9", 39.500, 72.000], ["M9", 39.500, 75.000], ["M9", 39.500, 78.000], ["M9", 39.500, 81.000], ["M9", 89.500, 69.000], ["M9", 89.500, 72.000], ["M9", 89.500, 75.000], ["M9", 89.500, 78.000], ["M9", 89.500, 81.000], ["M9", 139.500, 69.000], ["M9", 139.500, 72.000], ["M9", 139.500, 75.000], ["M9", 139.500, 78.000], ["M9", 139.500, 81.000], ["M9", 189.500, 69.000], ["M9", 189.500, 72.000], ["M9", 189.500, 75.000], ["M9", 189.500, 78.000], ["M9", 189.500, 81.000], ["M9", 239.500, 69.000], ["M9", 239.500, 72.000], ["M9", 239.500, 75.000], ["M9", 239.500, 78.000], ["M9", 239.500, 81.000], ["M9", 289.500, 69.000], ["M9", 289.500, 72.000], ["M9", 289.500, 75.000], ["M9", 289.500, 78.000], ["M9", 289.500, 81.000], ["M9", 39.500, 119.000], ["M9", 39.500, 122.000], ["M9", 39.500, 125.000], ["M9", 39.500, 128.000], ["M9", 39.500, 131.000], ["M9", 89.500, 119.000], ["M9", 89.500, 122.000], ["M9", 89.500, 125.000], ["M9", 89.500, 128.000], ["M9", 89.500, 131.000], ["M9", 139.500, 119.000], ["M9", 139.500, 122.000], ["M9", 139.500, 125.000], ["M9", 139.500, 128.000], ["M9", 139.500, 131.000], ["M9", 189.500, 119.000], ["M9", 189.500, 122.000], ["M9", 189.500, 125.000], ["M9", 189.500, 128.000], ["M9", 189.500, 131.000], ["M9", 239.500, 119.000], ["M9", 239.500, 122.000], ["M9", 239.500, 125.000], ["M9", 239.500, 128.000], ["M9", 239.500, 131.000], ["M9", 289.500, 119.000], ["M9", 289.500, 122.000], ["M9", 289.500, 125.000], ["M9", 289.500, 128.000], ["M9", 289.500, 131.000], ["M9", 39.500, 169.000], ["M9", 39.500, 172.000], ["M9", 39.500, 175.000], ["M9", 39.500, 178.000], ["M9", 39.500, 181.000], ["M9", 89.500, 169.000], ["M9", 89.500, 172.000], ["M9", 89.500, 175.000], ["M9", 89.500, 178.000], ["M9", 89.500, 181.000], ["M9", 139.500, 169.000], ["M9", 139.500, 172.000], ["M9", 139.500, 175.000], ["M9", 139.500, 178.000], ["M9", 139.500, 181.000], ["M9", 189.500, 169.000], ["M9", 189.500, 172.000], ["M9", 189.500, 175.000], ["M9", 189.500, 178.000], ["M9", 189.500, 181.000], ["M9", 239.500, 169.000], ["M9", 239.500, 172.000], ["M9", 239.500, 175.000], ["M9", 239.500, 178.000], ["M9", 239.500, 181.000], ["M9", 289.500, 169.000], ["M9", 289.500, 172.000], ["M9", 289.500, 175.000], ["M9", 289.500, 178.000], ["M9", 289.500, 181.000], ["M9", 39.500, 219.000], ["M9", 39.500, 222.000], ["M9", 39.500, 225.000], ["M9", 39.500, 228.000], ["M9", 39.500, 231.000], ["M9", 89.500, 219.000], ["M9", 89.500, 222.000], ["M9", 89.500, 225.000], ["M9", 89.500, 228.000], ["M9", 89.500, 231.000], ["M9", 139.500, 219.000], ["M9", 139.500, 222.000], ["M9", 139.500, 225.000], ["M9", 139.500, 228.000], ["M9", 139.500, 231.000], ["M9", 189.500, 219.000], ["M9", 189.500, 222.000], ["M9", 189.500, 225.000], ["M9", 189.500, 228.000], ["M9", 189.500, 231.000], ["M9", 239.500, 219.000], ["M9", 239.500, 222.000], ["M9", 239.500, 225.000], ["M9", 239.500, 228.000], ["M9", 239.500, 231.000], ["M9", 289.500, 219.000], ["M9", 289.500, 222.000], ["M9", 289.500, 225.000], ["M9", 289.500, 228.000], ["M9", 289.500, 231.000], ["M9", 39.500, 269.000], ["M9", 39.500, 272.000], ["M9", 39.500, 275.000], ["M9", 39.500, 278.000], ["M9", 39.500, 281.000], ["M9", 89.500, 269.000], ["M9", 89.500, 272.000], ["M9", 89.500, 275.000], ["M9", 89.500, 278.000], ["M9", 89.500, 281.000], ["M9", 139.500, 269.000], ["M9", 139.500, 272.000], ["M9", 139.500, 275.000], ["M9", 139.500, 278.000], ["M9", 139.500, 281.000], ["M9", 189.500, 269.000], ["M9", 189.500, 272.000], ["M9", 189.500, 275.000], ["M9", 189.500, 278.000], ["M9", 189.500, 281.000], ["M9", 239.500, 269.000], ["M9", 239.500, 272.000], ["M9", 239.500, 275.000], ["M9", 239.500, 278.000], ["M9", 239.500, 281.000], ["M9", 289.500, 269.000], ["M9", 289.500, 272.000], ["M9", 289.500, 275.000], ["M9", 289.500, 278.000], ["M9", 289.500, 281.000], ["M9", 39.500, 319.000], ["M9", 39.500, 322.000], ["M9", 39.500, 325.000], ["M9", 89.500, 319.000], ["M9", 89.500, 322.000], ["M9", 89.500, 325.000], ["M9", 139.500, 319.000], ["M9", 139.500, 322.000], ["M9", 139.500, 325.000], ["M9", 189.500, 319.000], ["M9", 189.500, 322.000], ["M9", 189.500, 325.000], ["M9", 239.500, 319.000], ["M9", 239.500, 322.000], ["M9", 239.500, 325.000], ["M9", 289.500, 319.000], ["M9", 289.500, 322.000], ["M9", 289.500, 325.000]]
