@@ -567,6 +567,59 @@ Records
   the tiles, as the plan's track budget assumes. The detailed route stays closed to the top
   until the overflow is gone.
 
+1226-grid_memory-global-route-capacity
+  The global router's capacity over the partitions, read from the congestion report of run e:
+  every congested edge over a tile or the transfer unit had a capacity of zero, horizontal and
+  vertical, and M7 carried nothing over the tiles while M3 carried up to 100 wires a 4 µm
+  column there on blocked edges. The router reads a hard block's obstructions layer by layer.
+  Where they reach the layer under the routing limit, M6, it blocks the limit layer, M7, with
+  the same shapes, and it widens each M6 strip by the layer's largest spacing, 72 nm, which
+  closes the top's M6 track between two strips. On run e's clock tree database, read again
+  with the abstracts' M6 obstructions moved into the top as obstructions of its own, M7's
+  resources rose from 298,356 to 2,345,617 and the overflow fell from 88,033 to 11,797, with
+  M7 over the tiles' inner 20 µm 30 to 60 wires a 4 µm column. The top's floorplan now creates
+  those obstructions (``81135a0``). The router still counted each strip as three tracks, so the
+  global route stages lift the strips while they route, with an adjustment that keeps three
+  M6 tracks of every eight or nine over the partitions, and put them back before they write.
+
+1226-grid_memory-global-route-f to -j
+  Global routes of the top rebuilt from its floorplan with the obstructions above, without the
+  unit's timing view. Setup is the worst slack at SS right after the first route, before any
+  repair.
+
+  ===== ============================================================ ========= ========= =========
+  run   change                                                       overflow  edges     setup
+  ===== ============================================================ ========= ========= =========
+  f     strips as top obstructions during the route                  6,970     5,471     -225.7
+  g     strips lifted, one M6 track in three kept (``81135a0``)       1,727     1,428     -208.6
+  h     g with 30 congestion iterations, not 10                      191       177       -672.0
+  i     g with 10% kept back on M2 to M5 and none on M7              1,042     925       -220.3
+  j     i with 30 congestion iterations                              57        45        -648.5
+  k     g with the switch bisected north and south of the row         1,328     1,098     -232.3
+        channel's middle
+  ===== ============================================================ ========= ========= =========
+
+  In run g the overflow lies in two places. Horizontally, on the top's M6 tracks over the
+  tiles' first 8 µm beside the column channel, at y 150 to 170 and 200 to 225 µm, where wires
+  leave the channel for M7 over the tiles and come back. Vertically, in the column channel
+  where it meets the row channel, at y 180 to 200 µm. In the capacity probe on run e's
+  database, 1,228 nets crossed the middle of the switch from north to south, against about 800
+  in the plan's track budget. More congestion
+  iterations remove most of the overflow by detours that cost 450 ps of setup slack and add
+  27% of wire, so the stage keeps ten.
+
+  The placer split the switch's return muxes and steering lanes across the row channel's
+  middle almost at random: 999 of the switch's nets crossed it after the first placement and
+  1,314 nets in all after the second. In run k, ``flow/grid_memory/bisect.py`` chooses each
+  switch cell's half by a Fiduccia-Mattheyses bisection of the first placement (999 to 965 cut
+  nets, 45% of the area north), and each half of the column channel and of the row channel on
+  either side is a region of its own, so that no cell drifts across the line in the second
+  placement. The overflow fell by a quarter, in the same two places as in run g. The
+  worst setup paths after the first route are the broadcast write data to the north tiles
+  (-208.6 ps in run g), driven across 200 µm by one BUFx2 before any repair, and the grid-out
+  read mux into the port word (-188.5 ps), whose capture clock comes 91 ps before the read
+  pointer's launch clock. The global route stage repairs them only after the overflow check.
+
 1226-grid_memory-congestion-d
   ``grid_memory_congestion.png`` shows run d's overflow in red, summed in 3 µm bins, over the
   partitions' outlines in blue, written by ``scripts/congestion_picture.py`` from the route's

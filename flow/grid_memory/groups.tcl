@@ -329,3 +329,47 @@ proc report_area_utilization {name box} {
   set percent [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 0}]
   step [format "grid_memory: %-24s cells %7.1f um2 of %7.1f um2 of rows, %4.1f%%" $name $cell_area $row_area $percent]
 }
+
+# Write the crossbar's cells and nets for the bisection
+# A pin on a cell outside the crossbar, on a partition or on a port is fixed on its side of the
+# middle line, N or S. Nets of more than 64 pins are left out, as control fan-out.
+proc write_crossbar_graph {cells middle file} {
+  set members [dict create]
+  foreach inst $cells {
+    dict set members [$inst getName] $inst
+  }
+  set channel [open $file w]
+  set nets [dict create]
+  dict for {name inst} $members {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set side [expr {([$box yMin] + [$box yMax]) / 2 > $middle ? "N" : "S"}]
+    puts $channel [format "cell %s %.5f %s" $name [expr {[$master getWidth] * [$master getHeight] / 1e6}] $side]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $members [$inst getName]]} {
+        lappend pins [$inst getName]
+        continue
+      }
+      lassign [$iterm getAvgXY] - x y
+      lappend pins [expr {$y > $middle ? "N" : "S"}]
+    }
+    foreach term [$net getBTerms] {
+      set box [$term getBBox]
+      lappend pins [expr {[$box yMin] > $middle ? "N" : "S"}]
+    }
+    if {[llength $pins] > 1 && [llength $pins] <= 64} {
+      puts $channel "net [string map {{ } _} $name] [join $pins]"
+    }
+  }
+  close $channel
+}

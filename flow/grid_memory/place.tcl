@@ -75,9 +75,6 @@ set south_centre [list [expr {$centre - 80}] $die_bottom [expr {$centre + 80}] $
 set unit_channel_west [list $die_left $unit_top [expr {$die_left + 70}] $south_bottom]
 set unit_channel_store [list [expr {$die_left + 70}] $unit_top [expr {$die_right - 40}] $south_bottom]
 set unit_channel_east [list [expr {$die_right - 40}] $unit_top $die_right $south_bottom]
-set column_channel [list $west_inner $south_bottom $east_inner $north_top]
-set row_channel_west [list [expr {$west_inner - 40}] $south_top $west_inner $north_bottom]
-set row_channel_east [list $east_inner $south_top [expr {$east_inner + 40}] $north_bottom]
 
 # AHB slave, crossing and reset synchronisers in the south margin near the centre
 step "grid_memory: placement regions"
@@ -146,9 +143,27 @@ foreach master {bank_tile transfer_unit} {
   }
 }
 set crossbar_cells [lsort -unique [concat [logic_cone $partition_nets forward 1] [logic_cone $partition_nets backward 1]]]
-set row_west_cells {}
-set row_east_cells {}
-set column_cells {}
+# Split the switch between the halves north and south of the row channel's middle
+# The first placement split the return muxes and steering lanes there almost at random, and
+# about 1,300 nets crossed that line, against about 800 in the plan's track budget. A
+# bisection of the switch's cells cuts the fewest nets across it, with each half holding 40 to
+# 60% of their area.
+set middle [expr {($south_top + $north_bottom) / 2}]
+set graph_file $build_dir/3_place_crossbar_graph.txt
+set sides_file $build_dir/3_place_crossbar_sides.txt
+write_crossbar_graph $crossbar_cells [ord::microns_to_dbu $middle] $graph_file
+exec python3 flow/grid_memory/bisect.py --graph $graph_file --output $sides_file >@ stdout
+set sides [dict create]
+set channel [open $sides_file]
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line " "] name half
+  dict set sides $name $half
+}
+close $channel
+require {[dict size $sides] == [llength $crossbar_cells]} "the bisection gave [dict size $sides] sides for [llength $crossbar_cells] crossbar cells"
+
+# Put each cell in its half of the column channel or of the row channel on its side
+set region_cells [dict create]
 set row_bottom [ord::microns_to_dbu $south_top]
 set row_top [ord::microns_to_dbu $north_bottom]
 set column_left [ord::microns_to_dbu $west_inner]
@@ -157,17 +172,35 @@ foreach inst $crossbar_cells {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set half [expr {[dict get $sides [$inst getName]] eq "N" ? "north" : "south"}]
   if {$y >= $row_bottom && $y <= $row_top && $x < $column_left} {
-    lappend row_west_cells $inst
+    dict lappend region_cells crossbar_row_west_$half $inst
   } elseif {$y >= $row_bottom && $y <= $row_top && $x > $column_right} {
-    lappend row_east_cells $inst
+    dict lappend region_cells crossbar_row_east_$half $inst
   } else {
-    lappend column_cells $inst
+    dict lappend region_cells crossbar_column_$half $inst
   }
 }
-set column_count [make_region crossbar_column [list $column_channel] $column_cells]
-set row_count [make_region crossbar_row_west [list $row_channel_west] $row_west_cells]
-incr row_count [make_region crossbar_row_east [list $row_channel_east] $row_east_cells]
+set region_boxes [dict create \
+  crossbar_column_north [list $west_inner $middle $east_inner $north_top] \
+  crossbar_column_south [list $west_inner $south_bottom $east_inner $middle] \
+  crossbar_row_west_north [list [expr {$west_inner - 40}] $middle $west_inner $north_bottom] \
+  crossbar_row_west_south [list [expr {$west_inner - 40}] $south_top $west_inner $middle] \
+  crossbar_row_east_north [list $east_inner $middle [expr {$east_inner + 40}] $north_bottom] \
+  crossbar_row_east_south [list $east_inner $south_top [expr {$east_inner + 40}] $middle]]
+set column_count 0
+set row_count 0
+dict for {name box} $region_boxes {
+  if {![dict exists $region_cells $name]} {
+    continue
+  }
+  set count [make_region $name [list $box] [dict get $region_cells $name]]
+  if {[string match crossbar_column* $name]} {
+    incr column_count $count
+  } else {
+    incr row_count $count
+  }
+}
 step "grid_memory: crossbar cells, $column_count in the column channel and $row_count in the row channel"
 
 # Join free cells to the group of their neighbours
