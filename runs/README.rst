@@ -597,6 +597,7 @@ Records
   j     i with 30 congestion iterations                              57        45        -648.5
   k     g with the switch bisected north and south of the row         1,328     1,098     -232.3
         channel's middle
+  l     k with 10% kept back on M2 to M5 and none on M7               694       627       -126.9
   ===== ============================================================ ========= ========= =========
 
   In run g the overflow lies in two places. Horizontally, on the top's M6 tracks over the
@@ -619,6 +620,14 @@ Records
   (-208.6 ps in run g), driven across 200 µm by one BUFx2 before any repair, and the grid-out
   read mux into the port word (-188.5 ps), whose capture clock comes 91 ps before the read
   pointer's launch clock. The global route stage repairs them only after the overflow check.
+
+  Run l keeps the bisection and gives the global router 5% more of M2 to M5 and all of M7. Of
+  its 694 overflow, 553 is on the top's M6 tracks over the tiles' first 9 µm beside the column
+  channel, at the heights of the tiles' return, serve and read pins, and most of those edges
+  have a capacity of one. The tiles' M6 supply straps, one every 1.34 µm on the partition's
+  own tracks, count against each edge before the one-in-three adjustment scales it, so an edge
+  that holds a strap keeps one or two of its three top tracks. The detailed router's margin at
+  10% is not yet measured.
 
 1226-grid_memory-congestion-d
   ``grid_memory_congestion.png`` shows run d's overflow in red, summed in 3 µm bins, over the

@@ -21,12 +21,13 @@ set partition_clock_pin core_clk
 set flow_sdc constraints/grid_memory.flow.sdc
 
 # Global-route capacity kept back on each layer
-# The crossbar's vertical runs fill the channel between the tile columns, so the top keeps back
-# less than the partitions do. M6 keeps nothing back and M7 a twentieth, since over the
-# partitions they carry only through wires.
-set layer_adjustment 0.15
+# The crossbar's vertical runs fill the channel between the tile columns and cross the row
+# channel's middle, so the top keeps back a tenth on M2 to M5 and nothing on M6 and M7, which
+# over the partitions carry only through wires. Against 15% and 5% on M7, this took the
+# overflow of the bisected switch's first global route from 1,328 to 694.
+set layer_adjustment 0.10
 set m6_adjustment 0.0
-set m7_adjustment 0.05
+set m7_adjustment 0.0
 
 # Congested edges that the detailed route accepts from the global route
 # None. A floorplan that leaves overflow is fixed at its cause before detailed routing.
