@@ -598,6 +598,7 @@ Records
   k     g with the switch bisected north and south of the row         1,328     1,098     -232.3
         channel's middle
   l     k with 10% kept back on M2 to M5 and none on M7               694       627       -126.9
+  m     l with the M6 adjustment over the partitions at 0.2, not 0.62 104       80        -41.7
   ===== ============================================================ ========= ========= =========
 
   In run g the overflow lies in two places. Horizontally, on the top's M6 tracks over the
@@ -625,9 +626,14 @@ Records
   its 694 overflow, 553 is on the top's M6 tracks over the tiles' first 9 µm beside the column
   channel, at the heights of the tiles' return, serve and read pins, and most of those edges
   have a capacity of one. The tiles' M6 supply straps, one every 1.34 µm on the partition's
-  own tracks, count against each edge before the one-in-three adjustment scales it, so an edge
-  that holds a strap keeps one or two of its three top tracks. The detailed router's margin at
-  10% is not yet measured.
+  own tracks, could count against an edge before the one-in-three adjustment scales it, but
+  three in four of the edges with a capacity of one hold no strap. The router halves M6 over a
+  block whose obstructions reach M5, for the fat vias that it expects there, after the
+  adjustment, so 0.62 left one track of three. In run m the adjustment is 0.2, which keeps six
+  of eight tracks for the halving to take to three, and the edges over the tiles show a
+  capacity of three. The overflow left, 104, lies in the global cells that hold the east
+  tiles' pins, at x 152.76 to 153.33 µm, where the cell straddles the tile's edge. The
+  detailed router's margin at 10% is not yet measured.
 
 1226-grid_memory-congestion-d
   ``grid_memory_congestion.png`` shows run d's overflow in red, summed in 3 µm bins, over the

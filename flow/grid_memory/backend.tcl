@@ -623,8 +623,11 @@ proc check_partition_m6_obstructions {} {
 # Take the partitions' M6 obstructions out for a global route, keeping one track in three
 # The global router counts each obstruction strip as three M6 tracks, though it covers two,
 # which closed the top's track between strips in most global cells. While it routes, the
-# strips give way to a capacity adjustment that keeps three of every eight or nine tracks,
-# the top's share. Returns the number of strips taken out.
+# strips give way to a capacity adjustment. The router later halves M6 over a block whose
+# obstructions reach M5, for the fat vias that it expects there, though the top never drops
+# through M6 over a partition. An adjustment of 0.2 keeps six of eight tracks, which the
+# halving takes to three, the top's share. At 0.62 the halving left one. Returns the number
+# of strips taken out.
 proc lift_partition_m6_obstructions {} {
   set block [ord::get_db_block]
   set outlines {}
@@ -651,7 +654,7 @@ proc lift_partition_m6_obstructions {} {
   if {![info exists ::m6_regions_adjusted]} {
     foreach outline $outlines {
       set region [lmap value [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] {ord::dbu_to_microns $value}]
-      set_global_routing_region_adjustment $region -layer M6 -adjustment 0.62
+      set_global_routing_region_adjustment $region -layer M6 -adjustment 0.2
     }
     set ::m6_regions_adjusted 1
   }
