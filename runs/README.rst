@@ -632,8 +632,10 @@ Records
   adjustment, so 0.62 left one track of three. In run m the adjustment is 0.2, which keeps six
   of eight tracks for the halving to take to three, and the edges over the tiles show a
   capacity of three. The overflow left, 104, lies in the global cells that hold the east
-  tiles' pins, at x 152.76 to 153.33 µm, where the cell straddles the tile's edge. The
-  detailed router's margin at 10% is not yet measured.
+  tiles' pins, at x 152.76 to 153.33 µm, where the cell straddles the tile's edge. Moving the
+  router's grid origin by 0.44 µm left the route unchanged, and keeping the M6 adjustment 0.6
+  µm inside each partition's edge gave 113. The detailed router's margin at 10% is not yet
+  measured.
 
 1226-grid_memory-congestion-d
   ``grid_memory_congestion.png`` shows run d's overflow in red, summed in 3 µm bins, over the
