@@ -93,22 +93,20 @@ The block has one supply domain with ``VDD`` and ``VSS``. You reach both on the 
 straps over the whole die, and neither has an edge pin. The IR-drop check feeds the block on its
 M9 straps at the chip's bumps, taken as a 50 µm grid for each supply, with each bump a 16 µm pad
 whose current enters at five points along the strap under it (specification, section Power
-grid, and run 1225-grid_memory-ir-trials). Each supply has 42 bumps and 203 source points (run
-1226-grid_memory-ir-trials). The power check takes these sources from
-``signoff/grid_memory.toml``.
+grid, and run 1225-grid_memory-ir-trials). On the current die each supply has 42 bumps, seven
+rows of six, and 198 source points, written by ``scripts/bump_sources.tcl`` from the top's
+floorplan into ``signoff/grid_memory.toml``.
 
 ====== ===== ================================ ====================================== ===================
 supply layer pad columns, x (µm)              source points of a pad row, y (µm)     points per pad
 ====== ===== ================================ ====================================== ===================
-VDD    M9    8.25, then every 50 to 308.25    19 to 31, then every 50 up to 219 to   5, 3 µm apart, and
-                                              231, and 269 to 278 in the last row    4 in the last row
-VSS    M9    39.5, then every 50 to 339.5     the same as VDD                        the same as VDD
+VDD    M9    8.25, then every 50 to 258.25    19 to 31, then every 50 up to 319 to   5, 3 µm apart, and
+                                              325 in the last row                    3 in the last row
+VSS    M9    39.5, then every 50 to 289.5     the same as VDD                        the same as VDD
 ====== ===== ================================ ====================================== ===================
 
-These sources follow the earlier floorplan's die of 349.824 x 280.960 µm. On the current die,
-294.192 µm wide and 327.760 µm tall, the VDD column at 308.25 µm and the VSS column at 339.5 µm
-lie beyond the east edge, and no bump row stands above y 278 µm. The sources are to be written
-again from the current floorplan before the top's IR-drop check runs on it.
+The earlier floorplan's run 1226-grid_memory-ir-trials used 42 bumps and 203 points a supply on
+its own die of 349.824 x 280.960 µm.
 
 Power and IR drop
 =================
@@ -401,14 +399,13 @@ Each item below stands open at this revision. The sign-off items are in ``signof
 ================================= ===================================================================
 item                              state
 ================================= ===================================================================
-top routing                       no routed layout on the current floorplan. The trial global route
-                                  still overflows 66,357 times (run 1226-grid_memory-global-route-d),
-                                  and the route stage refuses any overflow.
+top routing                       no routed layout on the current floorplan. The global route still
+                                  overflows 104 times (run 1226-grid_memory-global-route-m), in the
+                                  global cells that hold the east tiles' pins, and the route stage
+                                  refuses any overflow.
 top figures                       timing, flat timing, clocks, insertion delay, skew, scan chain
                                   lengths, electrical, power, IR drop, DRC, LVS, the pin order and
                                   the views are not yet measured or written on the current floorplan.
-bump sources                      follow the earlier die and reach beyond the current die's east
-                                  edge. They are to be written again from the current floorplan.
 bank tile                         its ECO must run again. The rebuilt tile's sign-off failed routing,
                                   DRC, LVS and clock slew, 141.5 ps at TT against 60 ps (run
                                   1226-bank_tile-route).
