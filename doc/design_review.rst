@@ -217,11 +217,15 @@ ERROR collision bit sets.
      - serious
      - The plan budgets the vertical runs on M7 over each tile's inner 20 µm as well, and spreads
        the switch along the tiles' pin span in the channel and beside it in the row channel.
-       Not yet met. The trial global routes still overflow in the switch's span, mostly on M3
-       in the channel, with M7 18% used over the whole die, so the global router does not take
-       the runs onto M7 over the tiles. The detailed route stays closed until it does.
-     - the top's trial global routes, overflow by layer and the congestion map
-       (1226-grid_memory-global-route-a to -d)
+       The global router had taken no run onto M7 over the tiles because it blocks M7 over a
+       block whose obstructions reach M6. With the partitions' M6 obstructions in the top's
+       floorplan and lifted while it routes, M7 over the tiles' inner 20 µm carries 30 to 60
+       wires a 4 µm column. The switch is bisected north and south of the row channel's
+       middle, which the placer had crossed with about 1,300 nets. Not yet met: 104 overflow
+       is left in the global cells of the east tiles' pins, and the detailed route stays
+       closed until it is gone.
+     - the top's global routes, overflow by layer and the congestion map
+       (1226-grid_memory-global-route-a to -m, 1226-grid_memory-global-route-capacity)
    * - F2
      - The IR-drop check feeds a partition's current in at the middle of each of its 32 nm M6
        supply pins, so the strip brings the unit's 23.6 mW in on one line at the channel's south
