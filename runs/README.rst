@@ -637,6 +637,16 @@ Records
   µm inside each partition's edge gave 113. The detailed router's margin at 10% is not yet
   measured.
 
+1226-grid_memory-global-route-n
+  The global route stage of run m carried on past its overflow check in a copy of the stage,
+  to see the repair. Electrical and setup repair on the first route's parasitics, then a
+  second full route: setup +3.2 ps at SS and hold -2.2 ps at FF before hold repair, with 101
+  overflow left in the same global cells. The stage's own check stops at the first route's
+  overflow, so the flow has not gone on to hold repair or the detailed route. Those cells
+  straddle the east tiles' edge, and their congested edges have a capacity of one to three
+  for the four pins of each cell row. The cause is not yet shown. The likely one is that the
+  router takes the tile's M2 and M4 obstructions as covering the whole cell.
+
 1226-grid_memory-congestion-d
   ``grid_memory_congestion.png`` shows run d's overflow in red, summed in 3 µm bins, over the
   partitions' outlines in blue, written by ``scripts/congestion_picture.py`` from the route's
