@@ -647,6 +647,15 @@ Records
   for the four pins of each cell row. The cause is not yet shown. The likely one is that the
   router takes the tile's M2 and M4 obstructions as covering the whole cell.
 
+  Two placements were tried against it, each with the stage carried past its check. With the
+  switch's row channel regions 20 µm wide instead of 40 (run o), the first route overflowed 84
+  times at -71.3 ps, and -20.7 ps setup and -25.3 ps hold after repair. With every switch cell
+  that drives a partition pin kept in the column channel (run p), since the guides of two
+  overflowing nets rose from row channel drivers onto M7 over tile 2 and came back to its pins
+  on M6, the first route overflowed 87 times at -95.0 ps, and -70.8 ps and -38.7 ps after
+  repair. In both, 65 or more of the overflow stayed in the same column of cells at x 152.76
+  µm, so neither is kept, and the cells' capacity is the next thing to read.
+
 1226-grid_memory-congestion-d
   ``grid_memory_congestion.png`` shows run d's overflow in red, summed in 3 µm bins, over the
   partitions' outlines in blue, written by ``scripts/congestion_picture.py`` from the route's
