@@ -8,12 +8,12 @@ if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
 
-# Remove the wiring of every signal net that touches a cell near a new or moved cell
-# Clock nets keep their wiring. Routed again with the rest, a bank tile clock leaf reached
-# 141.5 ps of slew at TT.
+# Remove the wiring of every net that touches a cell near a new or moved cell
 # The router builds pin access again for the cells beside a change, and with their old wiring
 # in place it stopped the bank tile's reroute on a flop pin without an access point (DRT-1231),
-# on a net that the repair had not touched.
+# on a net that the repair had not touched. Clock nets lose their wiring there too. With it
+# kept, the reroute stopped on DRT-1231 again, and routing every signal net from its guides
+# around the kept clock wiring stalled at 1,011 violations.
 proc unroute_beside_changed_cells {before radius} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu $radius]
@@ -36,7 +36,7 @@ proc unroute_beside_changed_cells {before radius} {
       if {[$cell xMax] >= $x0 && [$cell xMin] <= $x1 && [$cell yMax] >= $y0 && [$cell yMin] <= $y1} {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             dict set nets [$net getName] $net
           }
         }
