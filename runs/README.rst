@@ -705,6 +705,40 @@ Records
   layout before extracting it and leaves clock nets' wiring alone, and the tile needs its ECO
   run again.
 
+1226-bank_tile-eco
+  The bank tile's ECO run again from its routed layout (setup -38.7 ps, hold -11.5 ps, 20 pins
+  over the slew limit), one repair round of 39 new or moved cells, at six threads.
+
+  ===== ================================================================ ======================
+  run   nets routed again                                                routing violations
+  ===== ================================================================ ======================
+  a     the changed nets and every signal net beside a changed cell,     stopped on DRT-1231 at
+        clock nets kept                                                  a flop's D pin in the
+                                                                         third iteration
+  b     a, then every signal net from its guides after the stop, clock   1,011, unchanged from
+        nets kept                                                        the sixth iteration on
+  c     the changed nets and every signal and clock net beside a         0 after the eighth
+        changed cell (``3db4076``)                                       iteration, 75 minutes
+  ===== ================================================================ ======================
+
+  Run b's final layout met setup (+13.5 ps) and hold (+1.9 ps) on its extraction, and its
+  clock reached 137.4 ps of slew at TT on ``lanes.write_data[34]_reg/CLK`` although no clock
+  wire was touched. That pin hangs on a BUFx12f leaf with three other registers, 30 µm east
+  and 22 µm south of the buffer. Its routed net has 23 fF and 4.6 kΩ summed over 106
+  resistors, where the clock stage's estimate gave the tile 54.4 ps at its worst pin. The
+  slew therefore comes from the clock stage's leaf split, which reads the placement estimate,
+  and not from the ECO. The ECO now routes clock nets beside changed cells again, as in the
+  ECO round of run 1226-bank_tile-route, which reached 0 violations. Run c did so, and its
+  final layout met setup (+8.0 ps) and hold (+2.1 ps), with the same pin at 141.5 ps.
+
+1226-bank_tile-signoff
+  The full sign-off of run c's final layout at ``3db4076`` (``build/signoff/bank_tile_1226c``,
+  figures recorded in ``signoff.csv``). It passed 23 checks, among them slack (setup +6.1 ps,
+  hold +2.1 ps), electrical, IR, power (24.2 mW, an estimate), equiv, gatesim, macros and
+  crossings, and routing, DRC and LVS on the layout itself. Those three failed only because
+  their pending rows named faults that no longer occur, and the rows are gone. Clocks stays
+  open on the 141.5 ps pin and mutants on the tool's fault. SIGNOFF FAIL.
+
 1226-transfer_unit-route
   The unit on its new outline (run 1226-transfer_unit-floorplan-b), detailed route at six
   threads from the global route with no overflow: 20,129 violations after the first
