@@ -126,7 +126,7 @@ are estimates, because the macros are analysed at 1.6 mW per ``fakeram_256x128``
 ================== ========== ========================================= ==============================
 level              power      build                                     run
 ================== ========== ========================================= ==============================
-``bank_tile``      24.2 mW    per copy, earlier build of this outline   1225-bank_tile-route-b
+``bank_tile``      24.2 mW    per copy, the rebuilt tile                1226-bank_tile-signoff
 ``transfer_unit``  23.6 mW    earlier outline                           1225-transfer_unit-route,
                                                                         recorded by tu_record
 ``grid_memory``    132.8 mW   earlier floorplan                         1225-grid_memory-signoff
@@ -406,12 +406,13 @@ top routing                       no routed layout on the current floorplan. The
 top figures                       timing, flat timing, clocks, insertion delay, skew, scan chain
                                   lengths, electrical, power, IR drop, DRC, LVS, the pin order and
                                   the views are not yet measured or written on the current floorplan.
-bank tile                         its ECO must run again. The rebuilt tile's sign-off failed routing,
-                                  DRC, LVS and clock slew, 141.5 ps at TT against 60 ps (run
-                                  1226-bank_tile-route).
-transfer unit                     detailed route on the new outline stopped at 388 violations after
-                                  the fifteenth iteration (run 1226-transfer_unit-route). Its IR drop
-                                  on the earlier outline was over its 0.8% share.
+bank tile                         the final layout passes routing, DRC, LVS, slack and IR (run
+                                  1226-bank_tile-signoff). Two register pins of one clock leaf have
+                                  141.5 ps of clock slew at TT against 60 ps, and the clock stage's
+                                  leaf split must see the routed wire.
+transfer unit                     detailed route on the new outline still converging at about 300
+                                  violations after 20 iterations (run 1226-transfer_unit-route).
+                                  Its IR drop on the earlier outline was over its 0.8% share.
 top mutants                       the check stops on a Verilator fault, and its stand-in (run
                                   1225-grid_memory-mutants) leaves ``bank_tile_lanes`` unmeasured.
 macro models                      typical timing views only and power from the specification, so

@@ -743,5 +743,7 @@ Records
   The unit on its new outline (run 1226-transfer_unit-floorplan-b), detailed route at six
   threads from the global route with no overflow: 20,129 violations after the first
   iteration, 5,835 after the second, 1,120 after the seventh and 388 after the fifteenth,
-  about three hours in, when the stop came. Its ECO, final stage and sign-off have not run on
-  the new outline.
+  about three hours in, when the stop came. Run again from the same global route at the same
+  thread count, it repeated those figures exactly, went on to about 300 violations after the
+  twentieth iteration, and was still converging five hours in. Its ECO, final stage and
+  sign-off have not run on the new outline.
