@@ -749,7 +749,10 @@ held every congested edge of a trial global route of the unit.
 
 The top's own cells go into the channels and margins. The crossbar is one central switch in the
 column channel and the middle of the row channel, spread along the tiles' pin span, so that
-each bank's return register and the five requesters' return muxes lie near one another. The
+each bank's return register and the five requesters' return muxes lie near one another. A
+bisection of the switch's cells after the first placement puts each cell north or south of
+the row channel's middle so that the fewest nets cross that line, and each half of the column
+channel and of the row channel on either side holds its cells as a region of its own. The
 unit channel holds the grid-in port and skid at its west end, the grid-out store (16 entries of
 128 bits) and its read mux along most of its length, and the grid-out port at its east end,
 at about 40% density. The south margin holds the AHB slave, the crossing, the clock roots and
