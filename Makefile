@@ -63,6 +63,11 @@ $(foreach partition,$(PARTITIONS),$(eval $(call partition_rules,$(partition))))
 # 6_final.gds merged, and views/ with the abstract and one timing view per corner. Each stage
 # script is a partition wrapper around a common body in flow/partition/.
 BACKEND_SETUP = flow/lib.tcl flow/backend.tcl flow/$(1)/setup.tcl flow/$(1)/backend.tcl
+
+# Clock stage body of each partition
+# The transfer unit's clock stage is a script of its own, which balances its gated branches.
+bank_tile_CLOCK := flow/partition/clock.tcl
+transfer_unit_CLOCK :=
 VIEW_CORNERS := SS TT FF
 STAGE_GREP := '^\[[0-9:]+\]|ERROR|FAIL|^[0-9a-z_]+ (setup|hold) |^clock arrival'
 
@@ -73,7 +78,7 @@ build/$(1)/3_scan.odb: $$(call hashes,build/$(1)/3_place.odb $$(call BACKEND_SET
 	$$(OPENROAD) flow/$(1)/scan.tcl 2>&1 | tee build/$(1)/3_scan.log | grep --line-buffered -E $$(STAGE_GREP)
 
 build/$(1)/4_clock.odb: $$(call hashes,build/$(1)/3_scan.odb $$(call BACKEND_SETUP,$(1)) \
-    flow/$(1)/clock.tcl flow/partition/clock.tcl constraints/$(1).flow.sdc)
+    flow/$(1)/clock.tcl $$($(1)_CLOCK) constraints/$(1).flow.sdc)
 	$$(OPENROAD) flow/$(1)/clock.tcl 2>&1 | tee build/$(1)/4_clock.log | grep --line-buffered -E $$(STAGE_GREP)
 
 build/$(1)/5_1_global.odb: $$(call hashes,build/$(1)/4_clock.odb $$(call BACKEND_SETUP,$(1)) \

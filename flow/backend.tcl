@@ -368,24 +368,145 @@ proc split_slow_clock_leaves {corner limit} {
     if {$near_distance / double([llength $near]) > $far_distance / double([llength $far])} {
       set far $near
     }
-    set xs [lmap point $far {lindex $point 1}]
-    set ys [lmap point $far {lindex $point 2}]
-    set twin_name "${name}_split_[incr ::clock_leaf_splits]"
-    set twin [odb::dbInst_create $block [$leaf getMaster] $twin_name]
-    $twin setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    $twin setPlacementStatus PLACED
-    set twin_net [odb::dbNet_create $block $twin_name]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    foreach point $far {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $twin_net
+    hang_on_twin $leaf $far
+    incr count
+  }
+  return $count
+}
+
+# Centre of located pins
+proc points_centre {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Hang located pins of a leaf's net on a twin of the leaf, placed at their centre
+proc hang_on_twin {leaf points} {
+  set block [ord::get_db_block]
+  set twin_name "[$leaf getName]_split_[incr ::clock_leaf_splits]"
+  set twin [odb::dbInst_create $block [$leaf getMaster] $twin_name]
+  $twin setLocation {*}[points_centre $points]
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block $twin_name]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach point $points {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  return $twin
+}
+
+# Bring every register of a clock leaf within reach of its buffer
+# The tree builder can leave the leaf buffer of a sparse gated clock at its branch point, up to
+# 68 um from its one to three registers. Routed, one such wire gave a register 141 ps of clock
+# slew at the typical corner where the placement estimate had given under 60. A leaf whose
+# registers lie beyond reach moves to their centre, with the tree builder's dummy loads, and is
+# split if some still lie beyond reach. Returns the number of leaves moved or split.
+proc reach_clock_leaves {reach} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $reach]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+
+    # Sort the net's pins into leaf, registers and dummy loads
+    set leaf ""
+    set registers {}
+    set dummies {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set leaf $inst
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        lassign [$iterm getAvgXY] - x y
+        lappend registers [list $iterm $x $y]
+      } elseif {[is_dummy_load $inst]} {
+        lappend dummies $inst
+      } else {
+        incr others
+      }
+    }
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]] || $others || ![llength $registers]} {
+      continue
+    }
+
+    # Move the leaf to its registers' centre
+    lassign [[$leaf findITerm Y] getAvgXY] - leaf_x leaf_y
+    set far [tcl::mathfunc::max {*}[lmap point $registers {expr {abs([lindex $point 1] - $leaf_x) + abs([lindex $point 2] - $leaf_y)}}]]
+    if {$far <= $limit} {
+      continue
+    }
+    lassign [points_centre $registers] x y
+    foreach inst [concat [list $leaf] $dummies] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+
+    # Split the leaf if its registers still spread beyond reach
+    set far [tcl::mathfunc::max {*}[lmap point $registers {expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}}]]
+    if {$far > $limit && [llength $registers] > 1} {
+      lassign [split_by_location $registers [expr {([llength $registers] + 1) / 2}]] near far_half
+      $leaf setLocation {*}[points_centre $near]
+      hang_on_twin $leaf $far_half
     }
     incr count
   }
   return $count
+}
+
+# Whether an instance drives nothing, like the tree builder's dummy loads
+proc is_dummy_load {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Farthest register from its clock leaf, in um
+proc clock_leaf_reach {} {
+  set reach 0
+  set worst ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] - x y
+      set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+      if {$distance > $reach} {
+        set reach $distance
+        set worst [$net getName]
+      }
+    }
+  }
+  return [list $reach $worst]
 }
 
 # Hang each detached macro clock pin on the register tree

@@ -16,8 +16,9 @@ set macro_clock_pins {clk}
 # Clock port
 set clock_port core_clk
 
-# Global-route capacity kept back on each layer
+# Global-route capacity kept back on each layer, and on M2 for the cells' pin access
 set layer_adjustment 0.25
+set m2_adjustment 0.25
 
 # Slew and capacitance margin of the electrical repair ahead of detailed routing, in percent
 # Without it, 41 pins at the slow corner ended over the 320 ps slew limit after routing, on

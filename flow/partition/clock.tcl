@@ -3,6 +3,13 @@
 # Clock slew limit at the register pins, typical corner
 set clock_slew_limit 60.0
 
+# Farthest register from its clock leaf, in um
+# The placement estimate misses the slew of long routed clock wires. On the bank tile's routed
+# layout, registers up to 38 um from their leaf met the slew limit and one 51 um away did not.
+# In a trial at 30 um, 11 leaves of the ungated tree moved, and an output port register on
+# one of them then missed by 64.8 ps at global route.
+set clock_leaf_limit 40.0
+
 # Read the scan placement at the slow, typical and fast corners
 step "$design: reading the scan placement"
 read_kit_corners {SS TT FF} $macros
@@ -26,6 +33,15 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 # Hang the macro clock pins on the register tree
 attach_macro_clocks $macro_clocks $clock_port
 global_connect
+
+# Bring the leaves within reach of their registers
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set moved [reach_clock_leaves $clock_leaf_limit]
+  step "$design: pass $pass, $moved clock leaves moved or split for reach"
+  if {$moved == 0} {
+    break
+  }
+}
 
 # Legalize the tree
 set_placement_padding -global -left 0 -right 0
@@ -64,6 +80,16 @@ global_connect
 step "$design: detailed placement"
 detailed_placement
 optimize_mirroring
+
+# Bring the leaves within reach again after legalization of the repair
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set moved [reach_clock_leaves $clock_leaf_limit]
+  step "$design: pass $pass after repair, $moved clock leaves moved or split for reach"
+  if {$moved == 0} {
+    break
+  }
+  detailed_placement
+}
 check_placement
 
 # Report the tree
@@ -73,6 +99,9 @@ report_clock_arrival $clock_port {SS TT FF} $scan_ports
 lassign [register_clock_slew TT] slew slew_pin
 step [format "%s: clock slew at the registers %.1f ps at the typical corner, at %s" $design $slew $slew_pin]
 require {$slew <= $clock_slew_limit} "clock slew $slew ps exceeds $clock_slew_limit ps at $slew_pin"
+lassign [clock_leaf_reach] reach reach_net
+step [format "%s: farthest register %.1f um from its clock leaf, on %s" $design $reach $reach_net]
+require {$reach <= $clock_leaf_limit + 5} "a register lies $reach um from its clock leaf on $reach_net"
 
 # Report and save
 report_corner_slack 4_clock

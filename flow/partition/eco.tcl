@@ -66,6 +66,7 @@ set_kit_rc
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_global_routing_layer_adjustment M2 $m2_adjustment
 read_spef_corners $build_dir/5_route.spef {SS TT FF}
 report_corner_slack 5_route
 

@@ -15,6 +15,7 @@ apply_dont_use
 # The M6 track grid already leaves every third track to the top.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_global_routing_layer_adjustment M2 $m2_adjustment
 
 # Route, and stop on any overflow
 step "$design: global route"

@@ -21,6 +21,12 @@ set clock_port core_clk
 # a trial global route left 15,486 congested edges on those layers with M5 at 11%.
 set layer_adjustment 0.15
 
+# Global-route capacity kept back on M2, for the cells' pin access
+# With 15% kept back, M2 was half full after global route, and the detailed route still had
+# about 300 violations after 20 iterations. With 45%, M2 carries a quarter less wire, moved to
+# M4 and M6, and the global route has no overflow.
+set m2_adjustment 0.45
+
 # Bands of at most this many flops when the chains are ordered
 set scan_band_size 64
 
