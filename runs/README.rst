@@ -656,6 +656,40 @@ Records
   repair. In both, 65 or more of the overflow stayed in the same column of cells at x 152.76
   µm, so neither is kept, and the cells' capacity is the next thing to read.
 
+1226-grid_memory-global-route-q to -w
+  Trial global routes on run m's clock tree database, each a copy of the stage. Overflow and
+  setup are from the first route, before any repair, unless the row says otherwise.
+
+  ===== =============================================================== ========= ===== =========
+  run   change from run m                                               overflow  edges setup
+  ===== =============================================================== ========= ===== =========
+  q     5% kept back on M2 to M5, not 10%                               66        43    -48.8
+  r     5% on M3, none on M5, 10% on M2 and M4                          56        35    -59.5
+  s     the top's M2 to M5 blockage over each partition ending on a     122       80    -63.5
+        global cell's edge
+  t     q and s                                                         68        48    -70.6
+  u     t with the M6 adjustment on whole global cells only             11        6     -89.0
+  v     m with the M6 adjustment on whole global cells only             10        3     -87.1
+  w     v carried through repair and the second route                   25        \-    -16.7
+  ===== =============================================================== ========= ===== =========
+
+  The router's cell data in run n's database (capacity and usage per layer and global cell)
+  show the cause of run m's overflow. In the column of cells at x 152.76 µm, which holds the
+  east tiles' pins and straddles their edge at 153.072 µm, M6 had at most three free tracks,
+  the share that the adjustment leaves over a partition, although 0.31 µm of the cell's
+  0.57 µm lies in the channel. The region adjustment covers every cell that the region
+  touches. The M6 tracks across that column are the only way from the channel onto M7 over
+  the east tiles, where the crossbar's wires run when M3, M5 and M7 in the channel are full,
+  as they are at the heights of the tiles' pins (0 to 2 free tracks a cell). With the
+  adjustment on whole cells inside each partition (run v), three congested edges are left, and
+  the stage keeps it (``flow/grid_memory/backend.tcl``, ``lift_partition_m6_obstructions``).
+  Run s shows that the top's own blockage does not matter here, since the router blocks M2 to
+  M5 over the whole of a hard block anyway. More capacity in the channel (q, r) removed less
+  than half of the overflow.
+
+  Run w's repair took setup from -87.1 to -16.7 ps and left hold at -21.9 ps before the hold
+  session, with 25 overflow after the second route, against +3.2 ps, -2.2 ps and 101 in run n.
+
 1226-grid_memory-congestion-d
   ``grid_memory_congestion.png`` shows run d's overflow in red, summed in 3 µm bins, over the
   partitions' outlines in blue, written by ``scripts/congestion_picture.py`` from the route's

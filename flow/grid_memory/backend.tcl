@@ -29,6 +29,10 @@ set layer_adjustment 0.10
 set m6_adjustment 0.0
 set m7_adjustment 0.0
 
+# Size of the global router's cells, in um
+# The router sets its grid from the tracks, and the global-route stages check it.
+set gcell_size 0.57
+
 # Congested edges that the detailed route accepts from the global route
 # None. A floorplan that leaves overflow is fixed at its cause before detailed routing.
 set overflow_ceiling 0
@@ -581,6 +585,17 @@ proc split_slow_leaves {corner limit} {
   return $count
 }
 
+# Check the global router's cell grid against the size that the M6 adjustment assumes
+proc check_gcell_grid {} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  require {$grid ne "NULL"} "the global route left no global cell grid"
+  foreach axis {X Y} {
+    lassign [$grid getGridPattern$axis 0] origin count step
+    require {$origin == 0 && $step == [ord::microns_to_dbu $::gcell_size]} \
+      "global cells start at $origin and step $step in $axis, the M6 adjustment assumes 0 and $::gcell_size um"
+  }
+}
+
 # Number of congested edges in a global route congestion report
 # The router writes the report only when overflow remains, so a missing file counts none.
 proc congestion_count {file} {
@@ -626,7 +641,10 @@ proc check_partition_m6_obstructions {} {
 # strips give way to a capacity adjustment. The router later halves M6 over a block whose
 # obstructions reach M5, for the fat vias that it expects there, though the top never drops
 # through M6 over a partition. An adjustment of 0.2 keeps six of eight tracks, which the
-# halving takes to three, the top's share. At 0.62 the halving left one. Returns the number
+# halving takes to three, the top's share. At 0.62 the halving left one. The adjustment
+# covers only the global cells wholly inside a partition. On a cell that a partition's edge
+# crosses, it cut the channel's part of the cell to the top's share too, which left the
+# crossbar's wires one M6 track short at every row of the east tiles' pins. Returns the number
 # of strips taken out.
 proc lift_partition_m6_obstructions {} {
   set block [ord::get_db_block]
@@ -652,8 +670,11 @@ proc lift_partition_m6_obstructions {} {
   }
   # Adjust once a session, since the router applies every adjustment that it is given
   if {![info exists ::m6_regions_adjusted]} {
+    set step [ord::microns_to_dbu $::gcell_size]
     foreach outline $outlines {
-      set region [lmap value [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] {ord::dbu_to_microns $value}]
+      set cells [list [expr {int(ceil([$outline xMin] / double($step)))}] [expr {int(ceil([$outline yMin] / double($step)))}] \
+        [expr {int(floor([$outline xMax] / double($step)))}] [expr {int(floor([$outline yMax] / double($step)))}]]
+      set region [lmap cell $cells {expr {$cell * $::gcell_size}}]
       set_global_routing_region_adjustment $region -layer M6 -adjustment 0.2
     }
     set ::m6_regions_adjusted 1

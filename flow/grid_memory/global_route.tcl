@@ -59,6 +59,7 @@ file delete $build_dir/5_1_congestion.rpt $build_dir/5_1_congestion_timing.rpt
 step "grid_memory: global route"
 pin_access
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+check_gcell_grid
 estimate_parasitics -global_routing
 report_corner_slack 5_global
 set congested [congestion_count $build_dir/5_1_congestion.rpt]
