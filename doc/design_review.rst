@@ -221,11 +221,13 @@ ERROR collision bit sets.
        block whose obstructions reach M6. With the partitions' M6 obstructions in the top's
        floorplan and lifted while it routes, M7 over the tiles' inner 20 µm carries 30 to 60
        wires a 4 µm column. The switch is bisected north and south of the row channel's
-       middle, which the placer had crossed with about 1,300 nets. Not yet met: 104 overflow
-       is left in the global cells of the east tiles' pins, and the detailed route stays
-       closed until it is gone.
+       middle, which the placer had crossed with about 1,300 nets. The M6 adjustment over the
+       partitions now covers only the global cells wholly inside a partition, since on the
+       cells that straddle the east tiles' edge it had cut the channel's M6 to the top's share
+       there too. Not yet met: on run m's tree the first route still overflows 10 times on 3
+       edges, 25 times after repair, and the detailed route stays closed until it is gone.
      - the top's global routes, overflow by layer and the congestion map
-       (1226-grid_memory-global-route-a to -m, 1226-grid_memory-global-route-capacity)
+       (1226-grid_memory-global-route-a to -w, 1226-grid_memory-global-route-capacity)
    * - F2
      - The IR-drop check feeds a partition's current in at the middle of each of its 32 nm M6
        supply pins, so the strip brings the unit's 23.6 mW in on one line at the channel's south

@@ -399,10 +399,10 @@ Each item below stands open at this revision. The sign-off items are in ``signof
 ================================= ===================================================================
 item                              state
 ================================= ===================================================================
-top routing                       no routed layout on the current floorplan. The global route still
-                                  overflows 104 times (run 1226-grid_memory-global-route-m), in the
-                                  global cells that hold the east tiles' pins, and the route stage
-                                  refuses any overflow.
+top routing                       no routed layout on the current floorplan. On run m's clock
+                                  tree the global route still overflows 10 times on 3 edges (run
+                                  1226-grid_memory-global-route-v), beside the east tiles' pins,
+                                  and the route stage refuses any overflow.
 top figures                       timing, flat timing, clocks, insertion delay, skew, scan chain
                                   lengths, electrical, power, IR drop, DRC, LVS, the pin order and
                                   the views are not yet measured or written on the current floorplan.
