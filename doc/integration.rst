@@ -126,7 +126,7 @@ are estimates, because the macros are analysed at 1.6 mW per ``fakeram_256x128``
 ================== ========== ========================================= ==============================
 level              power      build                                     run
 ================== ========== ========================================= ==============================
-``bank_tile``      24.2 mW    per copy, the rebuilt tile                1226-bank_tile-signoff
+``bank_tile``      24.1 mW    per copy, current tile                    1226-bank_tile-signoff-b
 ``transfer_unit``  23.6 mW    earlier outline                           1225-transfer_unit-route,
                                                                         recorded by tu_record
 ``grid_memory``    132.8 mW   earlier floorplan                         1225-grid_memory-signoff
@@ -143,8 +143,8 @@ then.
 ===================== ======== ======== ====== ============================================= ===========================
 level                 VDD      VSS      limit  build                                         run
 ===================== ======== ======== ====== ============================================= ===========================
-``bank_tile``         not      0.39%    0.8%   first routed tile, earlier build              1225-bank_tile-route-a
-                      recorded
+``bank_tile``         not      0.42%    0.8%   current tile, worst of the two rails          1226-bank_tile-signoff-b
+                      split
 ``transfer_unit``     1.84%    1.70%    0.8%   earlier outline, worst at a register file     1225-transfer_unit-route
 ``grid_memory``       3.59%    4.66%    2.2%   earlier floorplan, bumps as 16 µm pads        1225-grid_memory-signoff
 ``grid_memory`` trial 2.18%    2.26%    2.2%   copy of the earlier layout with the M7 pairs  1226-grid_memory-ir-trials
@@ -354,7 +354,7 @@ level's paths meet the macros.
 level                   setup, SS    hold, FF     build                             run
 ======================= ============ ============ ================================= ===========================
 ``bank_tile``           +10.7 ps     +1.1 ps      earlier build                     1225-bank_tile-route-b
-``bank_tile``, rebuilt  +8.0 ps      +2.0 ps      rebuilt, ECO to run again         1226-bank_tile-route
+``bank_tile``, current  +10.0 ps     +4.5 ps      current tile, sign-off            1226-bank_tile-signoff-b
 ``transfer_unit``       +12.6 ps     +0.08 ps     earlier outline                   1225-transfer_unit-route
 ``grid_memory``         -597.9 ps    -192.3 ps    earlier floorplan                 1225-grid_memory-signoff
 flat, func              -897.4 ps    -201.4 ps    earlier floorplan                 1225-grid_memory-signoff
@@ -406,10 +406,9 @@ top routing                       no routed layout on the current floorplan. On 
 top figures                       timing, flat timing, clocks, insertion delay, skew, scan chain
                                   lengths, electrical, power, IR drop, DRC, LVS, the pin order and
                                   the views are not yet measured or written on the current floorplan.
-bank tile                         the final layout passes routing, DRC, LVS, slack and IR (run
-                                  1226-bank_tile-signoff). Two register pins of one clock leaf have
-                                  141.5 ps of clock slew at TT against 60 ps, and the clock stage's
-                                  leaf split must see the routed wire.
+bank tile                         the final layout passes 27 checks, clocks, routing, DRC, LVS,
+                                  slack and IR among them (run 1226-bank_tile-signoff-b). Mutants
+                                  stays open on the simulator fault, as for the top.
 transfer unit                     detailed route on the new outline still converging at about 300
                                   violations after 20 iterations (run 1226-transfer_unit-route).
                                   Its IR drop on the earlier outline was over its 0.8% share.

@@ -773,6 +773,41 @@ Records
   their pending rows named faults that no longer occur, and the rows are gone. Clocks stays
   open on the 141.5 ps pin and mutants on the tool's fault. SIGNOFF FAIL.
 
+1226-bank_tile-route-b
+  The bank tile rebuilt from its scan stage at ``457b401``, with every register kept within
+  40 µm of its clock leaf. The tree builder had left the leaf buffers of the sparse
+  ``lanes.write_clock`` branches at their branch points, 51 to 68 µm from their one to three
+  registers, and the routed wire of one of them gave 141.5 ps of clock slew at TT. The clock
+  stage now moves such a leaf to its registers' centre, with its dummy loads, and splits it if
+  they still spread beyond reach. In a first trial at 30 µm, 11 leaves of the ungated tree moved
+  as well, and the output port ``status_saturation[0]`` then missed by 64.8 ps after the global
+  route's repair, on a register whose leaf's input wire had grown, so the limit is 40 µm, above
+  the 38 µm that passed the sign-off's slew check before.
+
+  ============================== =================================================================
+  stage                          result
+  ============================== =================================================================
+  clock tree                     5 leaves moved or split, farthest register 35.9 µm from its leaf,
+                                 +14.5 ps setup and +4.7 ps hold on the placement estimate
+  global route                   -12.9 ps setup and -22.8 ps hold before repair, +9.8 ps and
+                                 -5.1 ps after it, no pin over the slew limit
+  detailed route                 0 violations after 7 iterations, 72 minutes at six threads,
+                                 +9.8 ps setup and -4.0 ps hold extracted
+  ECO                            one round, 6 new or moved cells and 1,503 nets routed again,
+                                 0 violations in 48 minutes, +10.1 ps setup and +4.5 ps hold,
+                                 no SLVT swap
+  ============================== =================================================================
+
+1226-bank_tile-signoff-b
+  The full sign-off of run 1226-bank_tile-route-b's final layout
+  (``build/signoff/bank_tile_1226d``, figures recorded in ``signoff.csv``). It passed 26
+  checks, among them clocks' own figures (worst register clock slew 39.2 ps at TT, port skew
+  34.8 ps), slack (setup +10.0 ps at SS, hold +4.5 ps at FF), electrical, routing, DRC, LVS,
+  equiv, gatesim, IR (0.42%) and power (24.1 mW, an estimate, since the SRAM model has
+  typical timing and power only). Clocks failed only because its pending row named a miss
+  that no longer occurs, and the row is gone. Mutants stays open on the Verilator fault, so
+  the tile is not signed off.
+
 1226-transfer_unit-route
   The unit on its new outline (run 1226-transfer_unit-floorplan-b), detailed route at six
   threads from the global route with no overflow: 20,129 violations after the first
