@@ -143,8 +143,7 @@ then.
 ===================== ======== ======== ====== ============================================= ===========================
 level                 VDD      VSS      limit  build                                         run
 ===================== ======== ======== ====== ============================================= ===========================
-``bank_tile``         not      0.42%    0.8%   current tile, worst of the two rails          1226-bank_tile-signoff-b
-                      split
+``bank_tile``         0.35%    0.42%    0.8%   current tile                                  1226-bank_tile-signoff-b
 ``transfer_unit``     1.84%    1.70%    0.8%   earlier outline, worst at a register file     1225-transfer_unit-route
 ``grid_memory``       3.59%    4.66%    2.2%   earlier floorplan, bumps as 16 µm pads        1225-grid_memory-signoff
 ``grid_memory`` trial 2.18%    2.26%    2.2%   copy of the earlier layout with the M7 pairs  1226-grid_memory-ir-trials
