@@ -224,10 +224,11 @@ ERROR collision bit sets.
        middle, which the placer had crossed with about 1,300 nets. The M6 adjustment over the
        partitions now covers only the global cells wholly inside a partition, since on the
        cells that straddle the east tiles' edge it had cut the channel's M6 to the top's share
-       there too. Not yet met: on run m's tree the first route still overflows 10 times on 3
-       edges, 25 times after repair, and the detailed route stays closed until it is gone.
+       there too. With thirty rounds of the router's extra iterations, the top rebuilt on the
+       bank tile's final layout routes globally with no overflow, before and after repair. Not
+       yet met: a detailed route of the top on the current floorplan.
      - the top's global routes, overflow by layer and the congestion map
-       (1226-grid_memory-global-route-a to -w, 1226-grid_memory-global-route-capacity)
+       (1226-grid_memory-global-route-a to -y, 1226-grid_memory-global-route-capacity)
    * - F2
      - The IR-drop check feeds a partition's current in at the middle of each of its 32 nm M6
        supply pins, so the strip brings the unit's 23.6 mW in on one line at the channel's south

@@ -398,10 +398,10 @@ Each item below stands open at this revision. The sign-off items are in ``signof
 ================================= ===================================================================
 item                              state
 ================================= ===================================================================
-top routing                       no routed layout on the current floorplan. On run m's clock
-                                  tree the global route still overflows 10 times on 3 edges (run
-                                  1226-grid_memory-global-route-v), beside the east tiles' pins,
-                                  and the route stage refuses any overflow.
+top routing                       no routed layout on the current floorplan. The global route has
+                                  no overflow (run 1226-grid_memory-global-route-y), at -38.5 ps
+                                  setup and -5.0 ps hold without the transfer unit's timing
+                                  view, and the route stage's setup floor is -30 ps.
 top figures                       timing, flat timing, clocks, insertion delay, skew, scan chain
                                   lengths, electrical, power, IR drop, DRC, LVS, the pin order and
                                   the views are not yet measured or written on the current floorplan.

@@ -690,6 +690,27 @@ Records
   Run w's repair took setup from -87.1 to -16.7 ps and left hold at -21.9 ps before the hold
   session, with 25 overflow after the second route, against +3.2 ps, -2.2 ps and 101 in run n.
 
+1226-grid_memory-global-route-x and -y
+  The top rebuilt from its abstracts on the bank tile's final layout of run
+  1226-bank_tile-route-b and the transfer unit's placed abstract, without the unit's timing
+  view, with the M6 adjustment on whole global cells. Placement, scan and clock tree as before.
+
+  ===== ============================================ ========= ========= ========= =========
+  run   global route                                 overflow  setup     hold      stage
+  ===== ============================================ ========= ========= ========= =========
+  x     first route, 10 rounds of extra iterations   4 edges   -147.4    -7.3      stopped
+  y     first route, 30 rounds (``94e3050`` and the  0         -77.0     -14.2
+        next commit)
+  y     after electrical and setup repair and the    0         -38.5     -35.8
+        second route, 30 rounds
+  y     after the hold session                       0         -38.5     -5.0      written
+  ===== ============================================ ========= ========= ========= =========
+
+  With no overflow left, the extra iterations only reroute the nets through the few congested
+  edges, and the first route's setup improved rather than lost, so both routes now take thirty
+  rounds. The route stage still refuses the layout, since setup at -38.5 ps is below its floor
+  of -30 ps, and the unit's paths are not timed until its timing view exists.
+
 1226-grid_memory-congestion-d
   ``grid_memory_congestion.png`` shows run d's overflow in red, summed in 3 µm bins, over the
   partitions' outlines in blue, written by ``scripts/congestion_picture.py`` from the route's

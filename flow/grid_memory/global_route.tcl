@@ -56,9 +56,12 @@ foreach net [$block getNets] {
 file delete $build_dir/5_1_congestion.rpt $build_dir/5_1_congestion_timing.rpt
 
 # Route, allowing overflow so that its place shows in the congestion report
+# Thirty rounds of the router's extra iterations, since ten left 4 congested edges on the
+# current floorplan and thirty none, at -77.0 ps of setup slack against -147.4 ps. On the
+# earlier floorplans, with hundreds of congested edges, more rounds only detoured wires.
 step "grid_memory: global route"
 pin_access
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 check_gcell_grid
 estimate_parasitics -global_routing
 report_corner_slack 5_global
@@ -83,7 +86,7 @@ check_placement
 
 # Route the repaired design again from the start
 step "grid_memory: second global route"
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build_dir/5_1_congestion_timing.rpt -verbose
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/5_1_congestion_timing.rpt -verbose
 
 # Report and save
 # Hold repair follows in a session of its own, in global_route_hold.tcl.
