@@ -408,9 +408,10 @@ top figures                       timing, flat timing, clocks, insertion delay, 
 bank tile                         the final layout passes 27 checks, clocks, routing, DRC, LVS,
                                   slack and IR among them (run 1226-bank_tile-signoff-b). Mutants
                                   stays open on the simulator fault, as for the top.
-transfer unit                     detailed route on the new outline still converging at about 300
-                                  violations after 20 iterations (run 1226-transfer_unit-route).
-                                  Its IR drop on the earlier outline was over its 0.8% share.
+transfer unit                     routed on the new outline with 0 violations (run
+                                  1226-transfer_unit-route-b), at -117.0 ps setup and -42.2 ps hold
+                                  extracted. Its ECO, final layout, views and sign-off are not yet
+                                  done. Its IR drop on the earlier outline was over its 0.8% share.
 top mutants                       the check stops on a Verilator fault, and its stand-in (run
                                   1225-grid_memory-mutants) leaves ``bank_tile_lanes`` unmeasured.
 macro models                      typical timing views only and power from the specification, so
