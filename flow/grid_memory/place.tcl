@@ -116,7 +116,21 @@ foreach inst $store_flops {
 }
 set read_mux [logic_cone $store_nets forward 0]
 require {[llength $store_nets] > 0 && [llength $read_mux] > 0} "no grid-out store flops or read mux found"
-set count [make_region grid_out_store [list $unit_channel_store] [concat $store_flops $read_mux]]
+
+# Keep the port data registers and the read pointer with the store
+# The placer gathers each bit's 16 entries and mux anywhere along the channel. With the port
+# registers at the east end, the path from the pointer through a mux at the west end and back
+# crossed the channel twice and missed setup by 38.5 ps at global route (run
+# 1226-grid_memory-global-route-y). From a register beside its mux, the wire to the east edge
+# falls in the output's budget instead.
+set port_flops {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst] && ([string match {grid_out_data*} [$inst getName]] || [string match {grid_out.read_pointer*} [$inst getName]])} {
+    lappend port_flops $inst
+  }
+}
+require {[llength $port_flops] >= 132} "expected the 128 grid-out data registers and the read pointer, found [llength $port_flops] flops"
+set count [make_region grid_out_store [list $unit_channel_store] [concat $store_flops $read_mux $port_flops]]
 step "grid_memory: $count grid-out store and read mux cells in the channel above the transfer unit"
 
 # Grid-out port registers and pointers at the east end of that channel

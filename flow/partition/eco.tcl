@@ -97,7 +97,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set unrouted [unroute_changed_nets $nets_before]
   set beside [unroute_beside_changed_cells $cells_before 3.0]
   step "$design: $changed cells new or moved, $unrouted changed nets and $beside nets beside them to route again"
-  global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
+  # Allow congestion in the incremental route and leave it to the detailed router
+  # In the transfer unit, whose global route keeps 45% of M2 back, the incremental route of its
+  # 24,000 nets beside 1,120 changed cells ran for over an hour, dropping the clock rule from one
+  # net at a time to clear the last overflow.
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_eco_congestion.rpt
   global_connect
   detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
   step "$design: [detailed_route_num_drvs] routing violations"
