@@ -5,9 +5,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 # Tools, each pinned to four threads so that runs repeat exactly
-# A partition's detailed route and ECO run at six threads, also pinned.
+# A partition's detailed route and ECO run at six threads, also pinned. The transfer unit's ECO
+# reroutes about half its nets, nearly a full detailed route, and runs at twelve.
 THREADS := 4
 ROUTE_THREADS := 6
+transfer_unit_ECO_THREADS := 12
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 ROUTE_OPENROAD := openroad -threads $(ROUTE_THREADS) -no_splash -exit
 YOSYS := yosys -q
@@ -91,7 +93,7 @@ build/$(1)/5_route.odb: $$(call hashes,build/$(1)/5_1_global.odb $$(call BACKEND
 
 build/$(1)/5_eco.odb: $$(call hashes,build/$(1)/5_route.odb $$(call BACKEND_SETUP,$(1)) \
     flow/$(1)/eco.tcl flow/partition/eco.tcl constraints/$(1).flow.sdc)
-	$$(ROUTE_OPENROAD) flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco.log | grep --line-buffered -E $$(STAGE_GREP)
+	openroad -threads $$(or $$($(1)_ECO_THREADS),$$(ROUTE_THREADS)) -no_splash -exit flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco.log | grep --line-buffered -E $$(STAGE_GREP)
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: \
     $$(call hashes,build/$(1)/5_eco.odb $$(call BACKEND_SETUP,$(1)) \

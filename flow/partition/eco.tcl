@@ -77,7 +77,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
   set slews [slew_violation_count SS $build_dir/5_eco_slew.rpt]
-  if {$setup >= 0 && $hold >= 0 && $slews == 0} {
+  set tree_changes [expr {$round == 1 && [info commands eco_tree_changes] ne ""}]
+  if {$setup >= 0 && $hold >= 0 && $slews == 0 && !$tree_changes} {
     step [format "%s: setup %.1f ps and hold %.1f ps met, slew limits met, no repair" $design $setup $hold]
     break
   }
@@ -85,6 +86,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set nets_before [net_signatures]
   set cells_before [placed_cells]
   global_route -start_incremental
+
+  # Make the partition's own changes to the routed clock tree first
+  if {$tree_changes} {
+    eco_tree_changes
+  }
   repair_design
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5

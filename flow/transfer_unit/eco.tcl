@@ -4,6 +4,85 @@ source flow/lib.tcl
 source flow/backend.tcl
 source flow/transfer_unit/setup.tcl
 source flow/transfer_unit/backend.tcl
+# Delay the clock leaves whose port registers are early
+# The tree builder clocks two leaves of the intake's port registers about 49 ps ahead of the
+# registers' mean at the slow corner on the routed layout, where sign-off allows 5% of the
+# period (44.4 ps). One clock buffer ahead of such a leaf moves its registers about 15 ps later.
+proc delay_early_port_leaves {corner limit master_name} {
+  global clock_port scan_ports
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  require {$master ne "NULL"} "no cell $master_name"
+  sta::worst_slack_cmd max
+
+  # Find the port registers as the clock report does
+  set inputs {}
+  foreach port [all_inputs] {
+    if {![matches_any [get_full_name $port] [concat [list $clock_port] $scan_ports]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![matches_any [get_full_name $port] $scan_ports]} {
+      lappend outputs $port
+    }
+  }
+  set port_cells [get_fanout -from $inputs -flat -endpoints_only -only_cells]
+  lappend port_cells {*}[get_fanin -to $outputs -flat -startpoints_only -only_cells]
+  set port_names [lsort -unique [lmap cell $port_cells {get_full_name $cell}]]
+
+  # Group the port registers' arrivals by the leaf that drives them
+  set sum 0.0
+  set count 0
+  set leaves {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set arrival [sta::time_sta_ui [clock_pin_arrival $pin $corner]]
+    set sum [expr {$sum + $arrival}]
+    incr count
+    if {[lsearch -sorted $port_names [get_full_name [$pin instance]]] < 0} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaves [[$iterm getInst] getName] $arrival
+      }
+    }
+  }
+  require {$count > 0 && [dict size $leaves] > 0} "no port registers on the clock tree"
+  set mean [expr {$sum / $count}]
+
+  # Put a buffer between each early leaf's input and its net
+  set added 0
+  dict for {name arrivals} $leaves {
+    set lead [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$lead <= $limit} {
+      continue
+    }
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    require {$input ne "NULL"} "clock leaf $name has no input A"
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block $master "port_leaf_delay_$added"]
+    lassign [$leaf getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block "[$buffer getName]_clock"]
+    $delayed setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $input connect $delayed
+    step [format "%s: port registers of clock leaf %s %.1f ps ahead of the mean of %.1f ps at %s, delayed" [$block getName] $name $lead $mean $corner]
+    incr added
+  }
+  return $added
+}
+proc eco_tree_changes {} {
+  set added [delay_early_port_leaves SS 40.0 BUFx12f_ASAP7_75t_L]
+  step "transfer_unit: $added clock leaves of port registers delayed"
+}
 source flow/partition/eco.tcl
 
 # Mend the last hold misses by flavour, without new wiring
