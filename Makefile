@@ -4,6 +4,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DEFAULT_GOAL := place
 
+# Delete a stage's outputs when it fails
+# A stage writes its database before its last checks, and make would take a failed stage's
+# database as built.
+.DELETE_ON_ERROR:
+
 # Tools, each pinned to four threads so that runs repeat exactly
 # A partition's detailed route and ECO run at six threads, also pinned. The transfer unit's ECO
 # reroutes about half its nets, nearly a full detailed route, and runs at twelve.

@@ -399,9 +399,10 @@ Each item below stands open at this revision. The sign-off items are in ``signof
 item                              state
 ================================= ===================================================================
 top routing                       no routed layout on the current floorplan. The global route has
-                                  no overflow (run 1226-grid_memory-global-route-y), at -38.5 ps
-                                  setup and -5.0 ps hold without the transfer unit's timing
-                                  view, and the route stage's setup floor is -30 ps.
+                                  no overflow (runs 1226-grid_memory-global-route-y to -aa). With
+                                  timing views of the transfer unit from its routed layout it
+                                  misses setup by 85.0 ps on the top's own crossbar and reset
+                                  paths (run aa), and the route stage's setup floor is -30 ps.
 top figures                       timing, flat timing, clocks, insertion delay, skew, scan chain
                                   lengths, electrical, power, IR drop, DRC, LVS, the pin order and
                                   the views are not yet measured or written on the current floorplan.
@@ -410,8 +411,10 @@ bank tile                         the final layout passes 27 checks, clocks, rou
                                   stays open on the simulator fault, as for the top.
 transfer unit                     routed on the new outline with 0 violations (run
                                   1226-transfer_unit-route-b), at -117.0 ps setup and -42.2 ps hold
-                                  extracted. Its ECO, final layout, views and sign-off are not yet
-                                  done. Its IR drop on the earlier outline was over its 0.8% share.
+                                  extracted. Its ECO rerouted to 0 violations but missed setup by
+                                  306.6 ps and hold by 29.0 ps (run 1226-transfer_unit-eco-b), so
+                                  its final layout, views and sign-off are not yet done. Its IR
+                                  drop on the earlier outline was over its 0.8% share.
 top mutants                       the check stops on a Verilator fault, and its stand-in (run
                                   1225-grid_memory-mutants) leaves ``bank_tile_lanes`` unmeasured.
 macro models                      typical timing views only and power from the specification, so

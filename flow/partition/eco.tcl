@@ -54,6 +54,32 @@ proc unroute_beside_changed_cells {before radius} {
   return $count
 }
 
+# Legalize only the new cells and the cells whose footprint changed
+# A cell swapped to a twin of the same width keeps its site. Left free, the transfer unit's 238
+# resized cells, most of them swapped to SLVT, moved up to 12 um under the new cells' padding,
+# and setup on the rerouted layout fell from +5.1 ps on the repair's estimate to -306.6 ps.
+proc legalize_new_footprints {before} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [dict get $before $name] master_name location
+    if {$location eq [$inst getLocation] && [[$db findMaster $master_name] getWidth] == [[$inst getMaster] getWidth]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return [expr {[dict size [placed_cells]] - [llength $locked]}]
+}
+
 # Read the routed layout and its extraction at the slow, typical and fast corners
 step "$design: reading the routed layout"
 read_kit_corners {SS TT FF} $macros
@@ -98,11 +124,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Abutted to a new hold buffer, a bank tile flop's D pin lost its last access point, and the
   # router stopped (DRT-1231) even with the wiring beside it removed.
   set_placement_padding -global -left 1 -right 1
-  set changed [legalize_changed_cells $cells_before]
+  set changed [legalize_new_footprints $cells_before]
   set_placement_padding -global -left 0 -right 0
   set unrouted [unroute_changed_nets $nets_before]
   set beside [unroute_beside_changed_cells $cells_before 3.0]
-  step "$design: $changed cells new or moved, $unrouted changed nets and $beside nets beside them to route again"
+  step "$design: $changed cells new or of a new width, $unrouted changed nets and $beside nets beside them to route again"
   # Allow congestion in the incremental route and leave it to the detailed router
   # In the transfer unit, whose global route keeps 45% of M2 back, the incremental route of its
   # 24,000 nets beside 1,120 changed cells ran for over an hour, dropping the clock rule from one
