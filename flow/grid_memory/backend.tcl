@@ -438,6 +438,19 @@ proc balance_tree {port corner tolerance stage_delay master_name} {
   set ::balance_plan {}
   branch_value [[$block findBTerm $port] getNet] $tolerance $stage_delay
 
+  # Predict how far the chains move the registers' mean
+  set delay 0.0
+  dict for {name count} $::balance_plan {
+    set output ""
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    set delay [expr {$delay + $count * $stage_delay * [subtree_registers $output]}]
+  }
+  set ::balance_mean_shift [expr {[dict size $::balance_arrivals] ? $delay / [dict size $::balance_arrivals] : 0.0}]
+
   # Add the chains
   if {![info exists ::tree_delay_count]} {
     set ::tree_delay_count 0
@@ -454,7 +467,11 @@ proc balance_tree {port corner tolerance stage_delay master_name} {
     lassign [$driver getLocation] x y
     $input disconnect
     for {set k 0} {$k < $count} {incr k} {
+      # Skip names that an earlier stage's chains already use
       set buffer_name "tree_delay_[incr ::tree_delay_count]"
+      while {[$block findInst $buffer_name] ne "NULL"} {
+        set buffer_name "tree_delay_[incr ::tree_delay_count]"
+      }
       set buffer [odb::dbInst_create $block $master $buffer_name]
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
@@ -470,6 +487,31 @@ proc balance_tree {port corner tolerance stage_delay master_name} {
   return $added
 }
 
+# Number of balanced registers under a clock net, through buffers, inverters and clock gates
+proc subtree_registers {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $::balance_arrivals [$inst getName]]} {
+      incr count
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+      continue
+    }
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        incr count [subtree_registers [$other getNet]]
+      }
+    }
+  }
+  return $count
+}
+
 # Latest mean register arrival under a clock net once its branches are balanced
 proc branch_value {net tolerance stage_delay} {
   set registers {}
@@ -482,6 +524,12 @@ proc branch_value {net tolerance stage_delay} {
     set name [$inst getName]
     if {[dict exists $::balance_arrivals $name]} {
       lappend registers [dict get $::balance_arrivals $name]
+      continue
+    }
+    # Follow only buffers, inverters and clock gates
+    # Once the partitions hang on the tree again, their outputs lead into data nets.
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {^(BUF|INV|ICG)} [$master getName]]} {
       continue
     }
     set output ""
@@ -692,4 +740,64 @@ proc restore_partition_m6_obstructions {} {
   }
   step "grid_memory: [llength $::lifted_m6_obstructions] partition M6 obstructions restored"
   set ::lifted_m6_obstructions {}
+}
+
+# Lead of the top's mean register arrival over each partition's port registers, by clock leaf
+# The partitions hang on leaves named partition_clock_leaf_*. A partition without a timing
+# view at the corner is left out.
+proc partition_clock_leads {register_pins corner} {
+  global partition_clock_pin
+  set block [ord::get_db_block]
+  set top [mean_arrival $register_pins $corner]
+  set leads {}
+  foreach leaf [$block getInsts] {
+    if {![string match partition_clock_leaf_* [$leaf getName]]} {
+      continue
+    }
+    set pin ""
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set pin $iterm
+      }
+    }
+    require {$pin ne ""} "clock leaf [$leaf getName] drives no partition"
+    set found [partition_latency [[[$pin getInst] getMaster] getName] $corner]
+    if {![llength $found]} {
+      continue
+    }
+    set arrival [expr {[sta::time_sta_ui [clock_pin_arrival [get_pins "[[$pin getInst] getName]/$partition_clock_pin"] $corner]] + [lindex $found 0]}]
+    step [format "grid_memory: %s port registers at %.1f ps, the top's registers at %.1f ps" [string map {\\ {}} [[$pin getInst] getName]] $arrival $top]
+    dict set leads [$leaf getName] [expr {$top - $arrival}]
+  }
+  return $leads
+}
+
+# Delay each partition's clock leaf by its lead, with a chain of buffers ahead of its input
+# Returns the number of buffers added.
+proc delay_partition_clocks {leads tolerance stage_delay master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set added 0
+  dict for {name lead} $leads {
+    set count [expr {$lead > $tolerance ? int(round($lead / $stage_delay)) : 0}]
+    set leaf [$block findInst $name]
+    set input [$leaf findITerm A]
+    set net [$input getNet]
+    lassign [$leaf getLocation] x y
+    $input disconnect
+    for {set k 0} {$k < $count} {incr k} {
+      set buffer_name "${name}_route_delay_$k"
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      $buffer setLocation $x [expr {$y - 1500 * ($k + 1)}]
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $buffer_name]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      set net $output
+      incr added
+    }
+    $input connect $net
+  }
+  return $added
 }

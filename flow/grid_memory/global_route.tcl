@@ -73,20 +73,56 @@ step "grid_memory: $congested congested edges after global route"
 # detailed route could use. The ceiling is the detailed route's, set in backend.tcl.
 require {$congested <= $overflow_ceiling} "global route leaves $congested congested edges, more than $overflow_ceiling, see $build_dir/5_1_congestion.rpt"
 
-# Repair slew, capacitance and the worst setup paths on the first route's parasitics
+# Balance the register trees again on the first route's clock wires
+# The clock stage balances on placement estimates. On the first route the top's registers
+# spread over about 118 ps at the slow corner, against 94 ps on the estimate, as the long
+# branches across the channels take their own detours. The partitions then follow the top's
+# registers, which the balancing makes later.
+set leads [partition_clock_leads [register_clock_pins $clock_port] SS]
+foreach port $clock_ports {
+  set added [balance_tree $port SS 8.0 17.0 BUFx12f_ASAP7_75t_L]
+  step [format "grid_memory: %s, %d delay buffers added ahead of early branches on the routed clock wires, registers' mean %.1f ps later" $port $added $::balance_mean_shift]
+  if {$port eq $clock_port} {
+    set shift $::balance_mean_shift
+  }
+}
+dict for {name lead} $leads {
+  dict set leads $name [expr {$lead + $shift}]
+}
+set added [delay_partition_clocks $leads 8.0 17.0 BUFx12f_ASAP7_75t_L]
+step "grid_memory: $added delay buffers added ahead of the partitions' clock pins"
+detailed_placement -max_displacement {150 60}
+# Estimate on placement before routing again
+# With the first route's parasitics left as the source, repair after the next route stopped on
+# the edited nets (EST-0104).
+estimate_parasitics -placement
+
+# Route the balanced tree again from the start
+step "grid_memory: global route of the balanced tree"
+file delete $build_dir/5_1_congestion.rpt
+global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_top_arrival {SS FF}
+report_corner_slack 5_global_balanced
+set congested [congestion_count $build_dir/5_1_congestion.rpt]
+step "grid_memory: $congested congested edges after the global route of the balanced tree"
+require {$congested <= $overflow_ceiling} "global route leaves $congested congested edges, more than $overflow_ceiling, see $build_dir/5_1_congestion.rpt"
+
+# Repair slew, capacitance and the worst setup paths on the balanced route's parasitics
 # Setup repair works on the worst endpoint only, since a repair of all 453 failing endpoints
 # ran for 20 minutes without finishing its first pass.
+# Each change is routed in an incremental route, which keeps every other net's route as the
+# repair saw it. Routed again from the start, the repaired design's nets took new detours, and
+# on the same tree setup came out at -7.5 ps against -2.3 ps routed incrementally.
 step "grid_memory: electrical repair"
+global_route -start_incremental
 repair_design
 step "grid_memory: setup repair"
 repair_timing -setup -setup_margin 10 -repair_tns 0
 detailed_placement -max_displacement {150 60}
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_timing.rpt
 global_connect
 check_placement
-
-# Route the repaired design again from the start
-step "grid_memory: second global route"
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/5_1_congestion_timing.rpt -verbose
 
 # Report and save
 # Hold repair follows in a session of its own, in global_route_hold.tcl.

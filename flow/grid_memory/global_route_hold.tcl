@@ -54,12 +54,13 @@ write_db $build_dir/5_1_global.odb
 step "grid_memory: wrote $build_dir/5_1_global.odb"
 
 # Write the slack that the detailed route waits for
-# The overflow is the second full route's. The incremental route of the hold buffers' nets
-# writes no congestion report.
+# The overflow counts the balanced tree's full route and the repair's incremental route. The
+# router writes a congestion report only where edges overflow, and the incremental route of the
+# hold buffers' nets writes none.
 set channel [open $report_file w]
 puts $channel "# Global route of grid_memory: worst setup slack at SS and hold slack at FF in ps, overflow in edges"
 puts $channel [format "setup %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]]
 puts $channel [format "hold %.1f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]]
-puts $channel "overflow [congestion_count $build_dir/5_1_congestion_timing.rpt]"
+puts $channel "overflow [expr {[congestion_count $build_dir/5_1_congestion.rpt] + [congestion_count $build_dir/5_1_congestion_timing.rpt]}]"
 close $channel
 step "grid_memory: wrote $report_file"
