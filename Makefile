@@ -11,13 +11,19 @@ SHELL := /bin/bash
 
 # Tools, each pinned to four threads so that runs repeat exactly
 # A partition's detailed route and ECO run at six threads, also pinned. The transfer unit's ECO
-# reroutes about half its nets, nearly a full detailed route, and runs at twelve.
+# reroutes about half its nets, nearly a full detailed route, but its router keeps only about
+# four cores busy on the strip, and each of its sessions takes about 19 GB.
 THREADS := 4
 ROUTE_THREADS := 6
-transfer_unit_ECO_THREADS := 12
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
 ROUTE_OPENROAD := openroad -threads $(ROUTE_THREADS) -no_splash -exit
 YOSYS := yosys -q
+
+# Passes of each partition's timing ECO
+# The transfer unit repairs again on its first pass's routed layout and extraction, since the
+# first pass's repair timed about 2,000 new nets without wires (+5.2 ps on its estimate,
+# -39.3 ps extracted).
+transfer_unit_ECO_PASSES := 2
 
 # RTL of each level, packages first
 bank_tile_RTL ?= rtl/grid_memory_pkg.sv rtl/bank_tile_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv \
@@ -96,9 +102,13 @@ build/$(1)/5_route.odb: $$(call hashes,build/$(1)/5_1_global.odb $$(call BACKEND
     flow/$(1)/route.tcl flow/partition/route.tcl)
 	$$(ROUTE_OPENROAD) flow/$(1)/route.tcl 2>&1 | tee build/$(1)/5_route.log | grep --line-buffered -E $$(STAGE_GREP)
 
-build/$(1)/5_eco.odb: $$(call hashes,build/$(1)/5_route.odb $$(call BACKEND_SETUP,$(1)) \
+build/$(1)/5_eco_1.odb: $$(call hashes,build/$(1)/5_route.odb $$(call BACKEND_SETUP,$(1)) \
     flow/$(1)/eco.tcl flow/partition/eco.tcl constraints/$(1).flow.sdc)
-	openroad -threads $$(or $$($(1)_ECO_THREADS),$$(ROUTE_THREADS)) -no_splash -exit flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco.log | grep --line-buffered -E $$(STAGE_GREP)
+	ECO_OUTPUT=5_eco_1 $$(ROUTE_OPENROAD) flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco_1.log | grep --line-buffered -E $$(STAGE_GREP)
+
+build/$(1)/5_eco.odb: $$(call hashes,build/$(1)/$(if $(filter 2,$($(1)_ECO_PASSES)),5_eco_1,5_route).odb \
+    $$(call BACKEND_SETUP,$(1)) flow/$(1)/eco.tcl flow/partition/eco.tcl constraints/$(1).flow.sdc)
+	ECO_INPUT=$(if $(filter 2,$($(1)_ECO_PASSES)),5_eco_1,5_route) $$(ROUTE_OPENROAD) flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco.log | grep --line-buffered -E $$(STAGE_GREP)
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: \
     $$(call hashes,build/$(1)/5_eco.odb $$(call BACKEND_SETUP,$(1)) \

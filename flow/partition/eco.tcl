@@ -14,7 +14,7 @@ if {[info exists ::env(ECO_ROUNDS)]} {
 # on a net that the repair had not touched. Clock nets lose their wiring there too. With it
 # kept, the reroute stopped on DRT-1231 again, and routing every signal net from its guides
 # around the kept clock wiring stalled at 1,011 violations.
-proc unroute_beside_changed_cells {before radius} {
+proc unroute_beside_changed_cells {before radius types} {
   set block [ord::get_db_block]
   set margin [ord::microns_to_dbu $radius]
   set boxes {}
@@ -36,7 +36,7 @@ proc unroute_beside_changed_cells {before radius} {
       if {[$cell xMax] >= $x0 && [$cell xMin] <= $x1 && [$cell yMax] >= $y0 && [$cell yMin] <= $y1} {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          if {$net ne "NULL" && [$net getSigType] in $types} {
             dict set nets [$net getName] $net
           }
         }
@@ -80,10 +80,27 @@ proc legalize_new_footprints {before} {
   return [expr {[dict size [placed_cells]] - [llength $locked]}]
 }
 
+# Route again the signal and clock nets beside changed cells, unless the partition keeps its clock wiring
+if {![info exists eco_beside_net_types]} {
+  set eco_beside_net_types {SIGNAL CLOCK}
+}
+
+# Layout that this pass reads and writes
+# A partition can run a second pass on the first pass's routed layout and extraction, where
+# the first pass's repair timed its new nets without wires.
+set eco_input 5_route
+set eco_output 5_eco
+if {[info exists ::env(ECO_INPUT)]} {
+  set eco_input $::env(ECO_INPUT)
+}
+if {[info exists ::env(ECO_OUTPUT)]} {
+  set eco_output $::env(ECO_OUTPUT)
+}
+
 # Read the routed layout and its extraction at the slow, typical and fast corners
-step "$design: reading the routed layout"
+step "$design: reading the routed layout $build_dir/$eco_input.odb"
 read_kit_corners {SS TT FF} $macros
-read_stage_db $build_dir/5_route.odb
+read_stage_db $build_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_sdc_strict constraints/$design.flow.sdc
 release_test_setup $test_inputs
@@ -93,16 +110,16 @@ apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 set_global_routing_layer_adjustment M2 $m2_adjustment
-read_spef_corners $build_dir/5_route.spef {SS TT FF}
-report_corner_slack 5_route
+read_spef_corners $build_dir/$eco_input.spef {SS TT FF}
+report_corner_slack $eco_input
 
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$eco_output.odb
 
 # Repair setup at the slow corner and hold at the fast corner, then route the changed nets
 for {set round 1} {$round <= $rounds} {incr round} {
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
-  set slews [slew_violation_count SS $build_dir/5_eco_slew.rpt]
+  set slews [slew_violation_count SS $build_dir/${eco_output}_slew.rpt]
   set tree_changes [expr {$round == 1 && [info commands eco_tree_changes] ne ""}]
   if {$setup >= 0 && $hold >= 0 && $slews == 0 && !$tree_changes} {
     step [format "%s: setup %.1f ps and hold %.1f ps met, slew limits met, no repair" $design $setup $hold]
@@ -127,15 +144,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set changed [legalize_new_footprints $cells_before]
   set_placement_padding -global -left 0 -right 0
   set unrouted [unroute_changed_nets $nets_before]
-  set beside [unroute_beside_changed_cells $cells_before 3.0]
+  set beside [unroute_beside_changed_cells $cells_before 3.0 $eco_beside_net_types]
   step "$design: $changed cells new or of a new width, $unrouted changed nets and $beside nets beside them to route again"
   # Allow congestion in the incremental route and leave it to the detailed router
   # In the transfer unit, whose global route keeps 45% of M2 back, the incremental route of its
   # 24,000 nets beside 1,120 changed cells ran for over an hour, dropping the clock rule from one
   # net at a time to clear the last overflow.
-  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_eco_congestion.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/${eco_output}_congestion.rpt
   global_connect
-  detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $build_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1
   step "$design: [detailed_route_num_drvs] routing violations"
   set routed 1
 
@@ -143,9 +160,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Extraction drops the router's patches, so a database written after it loses them. The
   # last round's layout is written after the swaps below, and extracted after that.
   if {$round < $rounds} {
-    write_db $build_dir/5_eco.odb
-    extract_corners $build_dir/5_eco.spef {SS TT FF}
-    report_corner_slack 5_eco_$round
+    write_db $build_dir/$eco_output.odb
+    extract_corners $build_dir/$eco_output.spef {SS TT FF}
+    report_corner_slack ${eco_output}_$round
   }
 }
 
@@ -156,19 +173,19 @@ for {set round 1} {$round <= $rounds} {incr round} {
 set swapped [swap_late_paths_to_slvt SS 5]
 set restored [restore_early_path_cells $swapped FF]
 step "$design: [llength $swapped] cells of late paths swapped to SLVT, $restored of them back for hold"
-set drivers [swap_slow_drivers_to_slvt SS $build_dir/5_eco_slew.rpt]
+set drivers [swap_slow_drivers_to_slvt SS $build_dir/${eco_output}_slew.rpt]
 step "$design: $drivers drivers of slow edges swapped to SLVT"
-report_corner_slack 5_eco_swap
-write_db $build_dir/5_eco.odb
+report_corner_slack ${eco_output}_swap
+write_db $build_dir/$eco_output.odb
 if {[info exists routed]} {
-  extract_corners $build_dir/5_eco.spef {SS TT FF}
-  report_corner_slack 5_eco
+  extract_corners $build_dir/$eco_output.spef {SS TT FF}
+  report_corner_slack $eco_output
 }
 
 # Report the saved layout
 check_placement
-check_antennas -report_file $build_dir/5_eco_antennas.rpt
+check_antennas -report_file $build_dir/${eco_output}_antennas.rpt
 report_clock_arrival $clock_port {SS TT FF} $scan_ports
-report_stage_timing 5_eco
+report_stage_timing $eco_output
 report_design_area
-step "$design: wrote $build_dir/5_eco.odb"
+step "$design: wrote $build_dir/$eco_output.odb"
