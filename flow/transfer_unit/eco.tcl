@@ -89,86 +89,16 @@ proc delay_early_port_leaves {corner limit master_name} {
   return $added
 }
 
-# Split the branches above the clock leaves whose port registers are late
-# After the first pass, seven leaves of port registers were 44 to 49 ps behind the registers'
-# mean at the fast corner, where sign-off allows 44.4 ps. One of them hangs on a branch buffer
-# that drives 20 leaves and 72 fF. A twin on the branch's input takes the far half of its loads.
-proc split_late_port_branches {corner limit} {
-  set block [ord::get_db_block]
-  lassign [port_register_leaves $corner] mean leaves
-
-  # Find the branch buffers above the late leaves
-  set branches {}
-  dict for {name arrivals} $leaves {
-    set lag [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
-    if {$lag <= $limit} {
-      continue
-    }
-    set leaf [$block findInst $name]
-    foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        dict set branches [[$iterm getInst] getName] 1
-      }
-    }
-  }
-
-  # Move the far half of each branch's loads onto a twin
-  set count 0
-  foreach name [dict keys $branches] {
-    set branch [$block findInst $name]
-    set points {}
-    foreach iterm [[[$branch findITerm Y] getNet] getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] - x y
-        lappend points [list $iterm $x $y]
-      }
-    }
-    if {[llength $points] < 2} {
-      continue
-    }
-    lassign [$branch getLocation] branch_x branch_y
-    set halves [split_by_location $points [expr {([llength $points] + 1) / 2}]]
-    set far [lindex $halves end]
-    set near [lindex $halves 0]
-    set far_distance [tcl::mathop::+ {*}[lmap point $far {expr {abs([lindex $point 1] - $branch_x) + abs([lindex $point 2] - $branch_y)}}]]
-    set near_distance [tcl::mathop::+ {*}[lmap point $near {expr {abs([lindex $point 1] - $branch_x) + abs([lindex $point 2] - $branch_y)}}]]
-    if {$near_distance / double([llength $near]) > $far_distance / double([llength $far])} {
-      set far $near
-    }
-    set twin [odb::dbInst_create $block [$branch getMaster] "${name}_port_twin"]
-    $twin setLocation {*}[points_centre $far]
-    $twin setPlacementStatus PLACED
-    set twin_net [odb::dbNet_create $block "${name}_port_twin"]
-    $twin_net setSigType CLOCK
-    [$twin findITerm A] connect [[$branch findITerm A] getNet]
-    [$twin findITerm Y] connect $twin_net
-    foreach point $far {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-    step [format "%s: branch %s above port registers more than %.1f ps behind the mean at %s, %d of its %d loads moved to a twin" [$block getName] $name $limit $corner [llength $far] [llength $points]]
-    incr count
-  }
-  return $count
-}
-
 # Make the unit's own changes to the routed clock tree
-# Branches are split in the second pass only, on the first pass's routed layout, where the
-# late port registers were measured.
 proc eco_tree_changes {} {
-  global eco_input
   set added [delay_early_port_leaves SS 40.0 BUFx12f_ASAP7_75t_L]
   step "transfer_unit: $added clock leaves of port registers delayed"
-  if {$eco_input ne "5_route"} {
-    set split [split_late_port_branches FF 40.0]
-    step "transfer_unit: $split clock branches above late port registers split"
-  }
 }
 
 # Keep the clock wiring beside changed cells
 # Routed again beside the first ECO's 1,138 changed cells, the clock nets put the fast corner's
-# latest port registers 57.2 ps behind the registers' mean, against 42.7 ps before.
+# latest port registers 57.2 ps behind the registers' mean. With the clock wiring kept they
+# were 49.0 ps behind, against 42.7 ps before the ECO, and the reroute had 4,000 fewer nets.
 set eco_beside_net_types {SIGNAL}
 source flow/partition/eco.tcl
 
