@@ -97,6 +97,16 @@ if {[info exists ::env(ECO_OUTPUT)]} {
   set eco_output $::env(ECO_OUTPUT)
 }
 
+# Distance from a changed cell within which nets are routed again, in um
+# A second pass changes about a tenth as many cells as the first, but 3 um around the transfer
+# unit's 107 changed cells still took in 13,685 nets. One micrometre takes in the cells that
+# abut and face a change.
+if {$eco_input eq "5_route"} {
+  set eco_beside_radius 3.0
+} else {
+  set eco_beside_radius 1.0
+}
+
 # Read the routed layout and its extraction at the slow, typical and fast corners
 step "$design: reading the routed layout $build_dir/$eco_input.odb"
 read_kit_corners {SS TT FF} $macros
@@ -144,7 +154,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set changed [legalize_new_footprints $cells_before]
   set_placement_padding -global -left 0 -right 0
   set unrouted [unroute_changed_nets $nets_before]
-  set beside [unroute_beside_changed_cells $cells_before 3.0 $eco_beside_net_types]
+  set beside [unroute_beside_changed_cells $cells_before $eco_beside_radius $eco_beside_net_types]
   step "$design: $changed cells new or of a new width, $unrouted changed nets and $beside nets beside them to route again"
   # Allow congestion in the incremental route and leave it to the detailed router
   # In the transfer unit, whose global route keeps 45% of M2 back, the incremental route of its
