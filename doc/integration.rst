@@ -399,10 +399,12 @@ Each item below stands open at this revision. The sign-off items are in ``signof
 item                              state
 ================================= ===================================================================
 top routing                       no routed layout on the current floorplan. The global route has
-                                  no overflow (runs 1226-grid_memory-global-route-y to -aa). With
-                                  timing views of the transfer unit from its routed layout it
-                                  misses setup by 85.0 ps on the top's own crossbar and reset
-                                  paths (run aa), and the route stage's setup floor is -30 ps.
+                                  no overflow (runs 1226-grid_memory-global-route-y to -af). With
+                                  timing views of the transfer unit from its routed layout and
+                                  the register trees balanced again on the first route, it misses
+                                  setup by 2.3 ps and meets hold (run af), within the route
+                                  stage's floor of -30 ps. A trial detailed route was ended in its
+                                  first iteration (run 1226-grid_memory-route-trial-c).
 top figures                       timing, flat timing, clocks, insertion delay, skew, scan chain
                                   lengths, electrical, power, IR drop, DRC, LVS, the pin order and
                                   the views are not yet measured or written on the current floorplan.
