@@ -401,10 +401,10 @@ item                              state
 top routing                       no routed layout on the current floorplan. The global route has
                                   no overflow (runs 1226-grid_memory-global-route-y to -af). With
                                   timing views of the transfer unit from its routed layout and
-                                  the register trees balanced again on the first route, it misses
-                                  setup by 2.3 ps and meets hold (run af), within the route
-                                  stage's floor of -30 ps. A trial detailed route was ended in its
-                                  first iteration (run 1226-grid_memory-route-trial-c).
+                                  the register trees balanced again on the first route, it meets
+                                  setup by 5.2 ps and hold by 5.1 ps (run
+                                  1226-grid_memory-global-route-ag). A trial detailed route was
+                                  ended in its first iteration (run 1226-grid_memory-route-trial-c).
 top figures                       timing, flat timing, clocks, insertion delay, skew, scan chain
                                   lengths, electrical, power, IR drop, DRC, LVS, the pin order and
                                   the views are not yet measured or written on the current floorplan.
