@@ -413,10 +413,11 @@ bank tile                         the final layout passes 27 checks, clocks, rou
                                   stays open on the simulator fault, as for the top.
 transfer unit                     routed on the new outline with 0 violations (run
                                   1226-transfer_unit-route-b), at -117.0 ps setup and -42.2 ps hold
-                                  extracted. Its ECO rerouted to 0 violations but missed setup by
-                                  306.6 ps and hold by 29.0 ps (run 1226-transfer_unit-eco-b), so
-                                  its final layout, views and sign-off are not yet done. Its IR
-                                  drop on the earlier outline was over its 0.8% share.
+                                  extracted. Its two-pass ECO rerouted to 0 violations with hold
+                                  met but missed setup by 102.9 ps on one input path through six
+                                  hold buffers (runs 1226-transfer_unit-eco-e and -g), so its
+                                  final layout, views and sign-off are not yet done. Its IR drop
+                                  on the earlier outline was over its 0.8% share.
 top mutants                       the check stops on a Verilator fault, and its stand-in (run
                                   1225-grid_memory-mutants) leaves ``bank_tile_lanes`` unmeasured.
 macro models                      typical timing views only and power from the specification, so
