@@ -124,9 +124,79 @@ proc remove_dead_drivers {nets} {
   return $removed
 }
 
-# Stitch the scan flops of each clock domain into chains of their own, by location
-# Each domain gets chains in proportion to its flops, at least one, and its chains fill bands of
-# equal flop count from south to north. A chain never ends on a synchroniser's first stage.
+# Clock gate that a flop's clock pin comes from, or the clock port for an ungated flop
+proc clock_gate {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach term [$net getBTerms] {
+      return [$term getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    require {$driver ne ""} "clock net [$net getName] of [$flop getName] has no driver"
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    require {$input ne "NULL"} "no clock input on [$driver getName]"
+    set net [$input getNet]
+  }
+  require 0 "no clock gate or port within 64 stages of [$flop getName]"
+}
+
+# Sort a domain's flops by clock gate, gates by their flops' mean height, then by height
+proc order_by_gate {flops} {
+  set groups [dict create]
+  foreach entry $flops {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  set keys {}
+  dict for {gate members} $groups {
+    set sum 0
+    foreach entry $members {
+      incr sum [lindex $entry 2]
+    }
+    lappend keys [list $gate [expr {double($sum) / [llength $members]}]]
+  }
+  set ordered {}
+  foreach key [lsort -real -index 1 $keys] {
+    lappend ordered {*}[lsort -integer -index 2 [dict get $groups [lindex $key 0]]]
+  }
+  return $ordered
+}
+
+# Order a chain's flops by location within each run of one clock gate
+# A shift between two gated branches needs hold buffers for the skew between them, so the
+# flops of one gate stay together and band ordering applies within each run.
+proc gate_runs_order {flops} {
+  set ordered {}
+  set run {}
+  set gate ""
+  foreach entry $flops {
+    if {[lindex $entry 3] ne $gate && [llength $run]} {
+      lappend ordered {*}[band_order $run]
+      set run {}
+    }
+    set gate [lindex $entry 3]
+    lappend run $entry
+  }
+  if {[llength $run]} {
+    lappend ordered {*}[band_order $run]
+  }
+  return $ordered
+}
+
+# Stitch the scan flops of each clock domain into chains of their own, by clock gate and location
+# Each domain gets chains in proportion to its flops, at least one. Within a domain the flops
+# of each clock gate follow one another, gates in order of their flops' mean height, and each
+# gate's flops run from south to north in bands. On the grid-out store's 16 gated slots,
+# ordering by location alone put neighbouring slots' flops in turn on the chain, and hold
+# repair of the shift paths between them added 2,139 buffers to the south channel. A chain
+# never ends on a synchroniser's first stage.
 proc stitch_domain_chains {chain_count length_limit enable_net report_file} {
   global clock_ports
   set block [ord::get_db_block]
@@ -141,7 +211,7 @@ proc stitch_domain_chains {chain_count length_limit enable_net report_file} {
       set port [clock_source $inst]
       require {[dict exists $domains $port]} "[$inst getName] is clocked from $port, not a clock port"
       set box [$inst getBBox]
-      dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [clock_gate $inst]]
       incr total
     }
   }
@@ -186,13 +256,13 @@ proc stitch_domain_chains {chain_count length_limit enable_net report_file} {
   set index 0
   set longest 0
   foreach port $order {
-    set flops [lsort -integer -index 2 [dict get $domains $port]]
+    set flops [order_by_gate [dict get $domains $port]]
     set domain_total [llength $flops]
     set domain_chains [dict get $shares $port]
     set start 0
     for {set k 0} {$k < $domain_chains} {incr k} {
       set end [expr {($k + 1) * $domain_total / $domain_chains}]
-      set chain [lmap entry [band_order [lrange $flops $start [expr {$end - 1}]]] {lindex $entry 0}]
+      set chain [lmap entry [gate_runs_order [lrange $flops $start [expr {$end - 1}]]] {lindex $entry 0}]
       set start $end
 
       # Keep a synchroniser's first stage off the chain end
