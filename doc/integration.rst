@@ -403,18 +403,25 @@ top routing                       no routed layout on the current floorplan. The
                                   timing views of the transfer unit from its routed layout and
                                   the register trees balanced again on the first route, it meets
                                   setup by 5.2 ps and hold by 5.1 ps (run
-                                  1226-grid_memory-global-route-ag). A trial detailed route was
-                                  ended in its first iteration (run 1226-grid_memory-route-trial-c).
+                                  1226-grid_memory-global-route-ag). Trial detailed routes did
+                                  not converge, with most violations in the row channel over the
+                                  transfer unit and in the column channel (run
+                                  1227-grid_memory-route-trial-j). With the tile's signed-off
+                                  views the first global route overflows at the crossbar's centre
+                                  (runs 1227-grid_memory-trial-k to -p).
 top figures                       timing, flat timing, clocks, insertion delay, skew, scan chain
                                   lengths, electrical, power, IR drop, DRC, LVS, the pin order and
                                   the views are not yet measured or written on the current floorplan.
 bank tile                         signed off: the final layout passes every applicable check
-                                  of the sign-off command (run 1227-bank_tile-signoff).
+                                  of the sign-off command (run 1227-bank_tile-signoff-b).
 transfer unit                     rebuilt on its new outline with a grid that reaches the strip's
                                   edges and its register files: routed with 0 violations at
                                   -62.1 ps setup and -11.7 ps hold extracted, and 0.49% (VSS)
-                                  and 0.41% (VDD) of IR drop (run 1227-transfer_unit-route). Its
-                                  two-pass ECO, final layout, views and sign-off are not done.
+                                  and 0.41% (VDD) of IR drop (run 1227-transfer_unit-route).
+                                  Built again with the clock rule kept on the register tree's
+                                  roots, its global route misses setup by 143.6 ps on input-port
+                                  paths (run 1227-transfer_unit-rebuild-c). Its two-pass ECO,
+                                  final layout, views and sign-off are not done.
 top mutants                       the check passes (run 1227-grid_memory-mutants), with five
                                   surviving mutants that need better tests.
 macro models                      typical timing views only and power from the specification, so
