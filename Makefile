@@ -17,7 +17,13 @@ SHELL := /bin/bash
 THREADS := 4
 ROUTE_THREADS := 6
 OPENROAD := openroad -threads $(THREADS) -no_splash -exit
-ROUTE_OPENROAD := openroad -threads $(ROUTE_THREADS) -no_splash -exit
+
+# Threads of each partition's detailed route and ECO
+# The bank tile keeps the count that its signed-off layout was routed at. The transfer unit's
+# route and ECO sessions are the longest of its build, about 1.5 hours and 1 hour a pass at six
+# threads, so they run at twelve.
+bank_tile_ROUTE_THREADS := $(ROUTE_THREADS)
+transfer_unit_ROUTE_THREADS := 12
 YOSYS := yosys -q
 
 # Passes of each partition's timing ECO
@@ -101,15 +107,15 @@ build/$(1)/5_1_global.odb: $$(call hashes,build/$(1)/4_clock.odb $$(call BACKEND
 
 build/$(1)/5_route.odb: $$(call hashes,build/$(1)/5_1_global.odb $$(call BACKEND_SETUP,$(1)) \
     flow/$(1)/route.tcl flow/partition/route.tcl)
-	$$(ROUTE_OPENROAD) flow/$(1)/route.tcl 2>&1 | tee build/$(1)/5_route.log | grep --line-buffered -E $$(STAGE_GREP)
+	openroad -threads $$($(1)_ROUTE_THREADS) -no_splash -exit flow/$(1)/route.tcl 2>&1 | tee build/$(1)/5_route.log | grep --line-buffered -E $$(STAGE_GREP)
 
 build/$(1)/5_eco_1.odb: $$(call hashes,build/$(1)/5_route.odb $$(call BACKEND_SETUP,$(1)) \
     flow/$(1)/eco.tcl flow/partition/eco.tcl flow/partition/spef_merge.py constraints/$(1).flow.sdc)
-	ECO_OUTPUT=5_eco_1 $$(ROUTE_OPENROAD) flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco_1.log | grep --line-buffered -E $$(STAGE_GREP)
+	ECO_OUTPUT=5_eco_1 openroad -threads $$($(1)_ROUTE_THREADS) -no_splash -exit flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco_1.log | grep --line-buffered -E $$(STAGE_GREP)
 
 build/$(1)/5_eco.odb: $$(call hashes,build/$(1)/$(if $(filter 2,$($(1)_ECO_PASSES)),5_eco_1,5_route).odb \
     $$(call BACKEND_SETUP,$(1)) flow/$(1)/eco.tcl flow/partition/eco.tcl flow/partition/spef_merge.py constraints/$(1).flow.sdc)
-	ECO_INPUT=$(if $(filter 2,$($(1)_ECO_PASSES)),5_eco_1,5_route) $$(ROUTE_OPENROAD) flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco.log | grep --line-buffered -E $$(STAGE_GREP)
+	ECO_INPUT=$(if $(filter 2,$($(1)_ECO_PASSES)),5_eco_1,5_route) openroad -threads $$($(1)_ROUTE_THREADS) -no_splash -exit flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco.log | grep --line-buffered -E $$(STAGE_GREP)
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: \
     $$(call hashes,build/$(1)/5_eco.odb $$(call BACKEND_SETUP,$(1)) \

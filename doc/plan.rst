@@ -738,9 +738,9 @@ tile 0), on M4, within 68 µm of the inner corner. With the orientations above, 
 crossbar pins line the column channel around the row channel, from y 139 to 243 µm.
 
 The transfer unit's 320 crossbar pins are on its north edge on M5, from x 124.0 to 170.1 µm,
-facing the column channel's south mouth. Its grid-in stream pins are at the west end of the
-north edge, beside the top's grid-in skid, and its grid-out stream pins east of the crossbar
-pins. Its clock, reset, test, configuration, report and scan pins are on its south edge near
+facing the column channel's south mouth. Its grid-in stream pins are near the west end of the
+north edge, from x 22 µm, east of the west register file and its halo and beside the top's
+grid-in skid, and its grid-out stream pins east of the crossbar pins. Its clock, reset, test, configuration, report and scan pins are on its south edge near
 the centre, facing the south margin. Its two register files stand at the two ends of the
 strip, each with its pins facing inward into a 10.16 µm channel. A register file blocks M1 to
 M4 over 28 µm of the strip's height, so one in the strip's interior leaves the wiring along the

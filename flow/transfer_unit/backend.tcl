@@ -382,3 +382,30 @@ proc move_lone_clock_leaves {corner limit} {
   }
   return $moved
 }
+
+# Repair hold with the kit's SLVT delay cells as well as its buffers
+# The flow bars the kit's *xp* cells, and with them the HBnxp67 delay cells, so hold repair
+# strings BUFx2 cells: up to five on one input, which legalization beside the crowded pins
+# spread over 30 um. The input ports' paths have a narrow window between hold at the fast
+# corner and setup at the slow one, and the SLVT delay cells take the least slow-corner delay
+# for their fast-corner delay: HB4xp67 gives 32 ps at the fast corner and 54 ps at the slow one
+# in SLVT, against 44 and 90 ps in RVT, at about twice BUFx2's delay for its area. With the
+# RVT cells, two on an input missed setup by 16.8 ps at global route with hold still 18.5 ps
+# short (run 1227-transfer_unit-rebuild-d). The cells are freed for hold repair only, and
+# barred again after it. The repair's buffer pruning keeps only one threshold flavour, and with
+# it the repair went back to BUFx2 (run 1227-transfer_unit-rebuild-e), so pruning is off while
+# it runs.
+rename repair_timing repair_timing_with_barred_delay_cells
+proc repair_timing {args} {
+  if {"-hold" ni $args} {
+    return [repair_timing_with_barred_delay_cells {*}$args]
+  }
+  set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_SL]
+  require {[llength $delay_cells] > 0} "no SLVT HBnxp67 delay cells in the kit's Liberty"
+  unset_dont_use $delay_cells
+  set_opt_config -disable_buffer_pruning true
+  set result [repair_timing_with_barred_delay_cells {*}$args]
+  set_opt_config -disable_buffer_pruning false
+  set_dont_use $delay_cells
+  return $result
+}

@@ -75,9 +75,13 @@ place_macro -macro_name [lindex $register_files 0] -location [list $west_x $y] -
 place_macro -macro_name [lindex $register_files 1] -location [list $east_x $y] -orientation R0 -exact
 
 # Crossbar and command pins on the north edge, centred on the middle, facing the channel
-# Pins sit every third M5 track. The grid-in stream enters at the west end of the north edge,
+# Pins sit every third M5 track. The grid-in stream enters near the west end of the north edge,
 # beside the top's grid-in skid, and the grid-out stream leaves east of the crossbar pins,
 # under the top's grid-out store.
+# The grid-in pins start east of the west register file and its halo. Over the file, the intake's
+# input buffers and hold buffers had only the rows above it, and legalization spread each
+# input's chain over up to 30 um, which missed setup by 143.6 ps at global route (run
+# 1227-transfer_unit-rebuild-c).
 step "transfer_unit: pins"
 set crossbar {}
 foreach bus {request_valid request_bank request_address request_select read_valid read_data read_residual read_bank write_valid write_bank write_address write_data command_valid command_operation command_level command_argument status_busy status_done} {
@@ -87,7 +91,7 @@ set pin_spacing 0.144
 set x [expr {0.012 + 0.048 * round(($middle - [llength $crossbar] * $pin_spacing / 2 - 0.012) / 0.048)}]
 set crossbar_right [place_north_pins $crossbar M5 $x $pin_spacing]
 set stream_in [concat stream_in_valid stream_in_ready [bus_bits stream_in_data]]
-place_north_pins $stream_in M5 [expr {0.012 + 0.048 * round(4.0 / 0.048)}] $pin_spacing
+place_north_pins $stream_in M5 [expr {0.012 + 0.048 * round(22.0 / 0.048)}] $pin_spacing
 set stream_out [concat stream_out_valid stream_out_credit [bus_bits stream_out_data]]
 place_north_pins $stream_out M5 [expr {$crossbar_right + 0.048 * round(12.0 / 0.048)}] $pin_spacing
 
