@@ -195,9 +195,29 @@ foreach inst $crossbar_cells {
     dict lappend region_cells crossbar_column_$half $inst
   }
 }
+# Column channel span that its rows' free sites cover, inside the end caps
+# With the column regions as wide as the channel, about 1 um of each region lay beyond its rows,
+# and the legalizer, failing to map a cell there, packed the south region's cells into its top
+# 30 um at up to 87% (trial n), where the global route then overflowed on M6. Regions on the
+# rows' span keep the placer's spread (trial t).
+set column_row_left $east_inner
+set column_row_right $west_inner
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_left [ord::dbu_to_microns [$box xMin]]
+  set row_right [ord::dbu_to_microns [$box xMax]]
+  if {$row_left >= $west_inner && $row_right <= $east_inner} {
+    set column_row_left [expr {min($column_row_left, $row_left)}]
+    set column_row_right [expr {max($column_row_right, $row_right)}]
+  }
+}
+set end_cap_width [ord::dbu_to_microns [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]]
+set column_row_left [expr {$column_row_left + $end_cap_width}]
+set column_row_right [expr {$column_row_right - $end_cap_width}]
+step [format "grid_memory: column channel rows free from %.3f to %.3f um" $column_row_left $column_row_right]
 set region_boxes [dict create \
-  crossbar_column_north [list $west_inner $middle $east_inner $north_top] \
-  crossbar_column_south [list $west_inner $south_bottom $east_inner $middle] \
+  crossbar_column_north [list $column_row_left $middle $column_row_right $north_top] \
+  crossbar_column_south [list $column_row_left $south_bottom $column_row_right $middle] \
   crossbar_row_west_north [list [expr {$west_inner - 40}] $middle $west_inner $north_bottom] \
   crossbar_row_west_south [list [expr {$west_inner - 40}] $south_top $west_inner $middle] \
   crossbar_row_east_north [list $east_inner $middle [expr {$east_inner + 40}] $north_bottom] \
