@@ -9,6 +9,49 @@ from pathlib import Path
 import klayout.db as db
 
 
+# Longest end stub with no extension that the previous point's own extension covers, in DEF
+# units: half the narrowest routing width of the kit (18 nm)
+STUB_LIMIT = 9
+
+# Point, then a point with an explicit extension of zero that ends the wire
+STUB = re.compile(r"\( (\S+) (\S+) \)(\s+)\( (\S+) (\S+) 0 \)(?=\s*(?:NEW\b|;|\+))")
+
+
+def drop_short_end_stubs(source, target):
+    """Write a copy of a DEF without wire end stubs that a reader would draw short.
+
+    The router ends some wires with a stub of a few nanometres whose end has no extension, such
+    as ( 60990 4815 ) ( 60993 4815 0 ). The database extends the wire's last full segment by half
+    its width beyond 60990, but KLayout applies the zero extension to the whole path's end, so
+    the GDS lost those few nanometres of metal at five flop pins of the transfer unit. Without
+    the stub the wire ends at the previous point with its normal extension, which covers the
+    stub. Returns the copy's path, or the source when nothing was dropped.
+    """
+    text = source.read_text()
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        return source
+    dropped = 0
+
+    def replace(match):
+        nonlocal dropped
+        x0, y0, space, x1, y1 = match.groups()
+        dx = 0 if x1 == "*" else abs(int(x1) - int(x0)) if x0 != "*" else None
+        dy = 0 if y1 == "*" else abs(int(y1) - int(y0)) if y0 != "*" else None
+        if dx is None or dy is None or dx + dy > STUB_LIMIT:
+            return match.group(0)
+        dropped += 1
+        return f"( {x0} {y0} )"
+
+    nets = STUB.sub(replace, text[start:end])
+    print(f"gds: {dropped} wire end stubs of at most {STUB_LIMIT} DEF units without extension dropped")
+    if not dropped:
+        return source
+    target.write_text(text[:start] + nets + text[end:])
+    return target
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
@@ -37,7 +80,11 @@ def main():
     technology = db.Technology()
     technology.load(str(technology_copy))
     layout = db.Layout()
-    layout.read(options.def_file, technology.load_layout_options)
+    def_copy = output.with_name(f"{output.stem}_stream.def")
+    def_file = drop_short_end_stubs(Path(options.def_file), def_copy)
+    layout.read(str(def_file), technology.load_layout_options)
+    if def_file == def_copy:
+        def_copy.unlink()
     top = layout.cell(options.top)
     if top is None:
         print(f"gds: no cell {options.top} in {options.def_file}")

@@ -152,14 +152,3 @@ proc eco_tree_changes {} {
 # were 49.0 ps behind, against 42.7 ps before the ECO, and the reroute had 4,000 fewer nets.
 set eco_beside_net_types {SIGNAL}
 source flow/partition/eco.tcl
-
-# Mend the last hold misses by flavour, without new wiring
-# Only the last pass swaps, since the swaps check that setup is met, and the first pass leaves
-# the misses of its new wiring to the second.
-if {$eco_output eq "5_eco"} {
-  set slowed [swap_early_paths_to_rvt FF SS 3]
-  step "$design: $slowed cells of early paths swapped to RVT"
-  report_corner_slack 5_eco_hold
-  write_db $build_dir/5_eco.odb
-  step "$design: wrote $build_dir/5_eco.odb"
-}
