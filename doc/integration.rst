@@ -117,9 +117,9 @@ partition pins (the three ``signoff/*.limits.toml`` files). The top's check coun
 partition with the power of that partition's own sign-off run, so the top's figure includes the
 partitions' current (Grid memory design review, row 20).
 
-The power of every level on the current floorplan is not yet measured. The table gives the
-earlier builds' figures from the rows of the sign-off table ``runs/signoff.csv``. All of them
-are estimates, because the macros are analysed at 1.6 mW per ``fakeram_256x128`` and 0.4 mW per
+The power of the top on the current floorplan is not yet measured. The table gives the
+partitions' figures from their sign-off runs and the top's from the earlier build, as the sign-off
+table ``runs/signoff.csv`` holds them. All of them are estimates, because the macros are analysed at 1.6 mW per ``fakeram_256x128`` and 0.4 mW per
 ``fakeregfile_64x64`` at full access rate, 26.4 mW for the 18 macros, from the specification
 (section Power grid).
 
@@ -127,24 +127,22 @@ are estimates, because the macros are analysed at 1.6 mW per ``fakeram_256x128``
 level              power      build                                     run
 ================== ========== ========================================= ==============================
 ``bank_tile``      24.1 mW    per copy, current tile                    1226-bank_tile-signoff-b
-``transfer_unit``  23.6 mW    earlier outline                           1225-transfer_unit-route,
-                                                                        recorded by tu_record
+``transfer_unit``  24.2 mW    current outline, sign-off                 1227-transfer_unit-signoff-h
 ``grid_memory``    132.8 mW   earlier floorplan                         1225-grid_memory-signoff
 current floorplan  not yet    none                                      none
                    measured
 ================== ========== ========================================= ==============================
 
 The sign-off table does not say whether the top's 132.8 mW includes the partitions. The IR drop
-of every level on the current floorplan is not yet measured either, and the earlier figures below
-are estimates for the same reason as the power. The power and IR drop of each level on the
-current floorplan will come from its first sign-off run on it, and this section will give them
-then.
+of the top on the current floorplan is not yet measured either, and the figures below
+are estimates for the same reason as the power. The top's power and IR drop on the current
+floorplan will come from its first sign-off run on it, and this section will give them then.
 
 ===================== ======== ======== ====== ============================================= ===========================
 level                 VDD      VSS      limit  build                                         run
 ===================== ======== ======== ====== ============================================= ===========================
 ``bank_tile``         0.35%    0.42%    0.8%   current tile                                  1226-bank_tile-signoff-b
-``transfer_unit``     1.84%    1.70%    0.8%   earlier outline, worst at a register file     1225-transfer_unit-route
+``transfer_unit``     0.41%    0.41%    0.8%   current outline, sign-off                     1227-transfer_unit-signoff-h
 ``grid_memory``       3.59%    4.66%    2.2%   earlier floorplan, bumps as 16 µm pads        1225-grid_memory-signoff
 ``grid_memory`` trial 2.18%    2.26%    2.2%   copy of the earlier layout with the M7 pairs  1226-grid_memory-ir-trials
                                                of the current grid pattern
@@ -354,7 +352,7 @@ level                   setup, SS    hold, FF     build                         
 ======================= ============ ============ ================================= ===========================
 ``bank_tile``           +10.7 ps     +1.1 ps      earlier build                     1225-bank_tile-route-b
 ``bank_tile``, current  +10.0 ps     +4.5 ps      current tile, sign-off            1226-bank_tile-signoff-b
-``transfer_unit``       +12.6 ps     +0.08 ps     earlier outline                   1225-transfer_unit-route
+``transfer_unit``       +1.4 ps      +0.2 ps      current outline, sign-off         1227-transfer_unit-signoff-h
 ``grid_memory``         -597.9 ps    -192.3 ps    earlier floorplan                 1225-grid_memory-signoff
 flat, func              -897.4 ps    -201.4 ps    earlier floorplan                 1225-grid_memory-signoff
 current floorplan, top  not yet      not yet      none                              none
@@ -398,30 +396,21 @@ Each item below stands open at this revision. The sign-off items are in ``signof
 ================================= ===================================================================
 item                              state
 ================================= ===================================================================
-top routing                       no routed layout on the current floorplan. The global route has
-                                  no overflow (runs 1226-grid_memory-global-route-y to -af). With
-                                  timing views of the transfer unit from its routed layout and
-                                  the register trees balanced again on the first route, it meets
-                                  setup by 5.2 ps and hold by 5.1 ps (run
-                                  1226-grid_memory-global-route-ag). Trial detailed routes did
-                                  not converge, with most violations in the row channel over the
-                                  transfer unit and in the column channel (run
-                                  1227-grid_memory-route-trial-j). With the tile's signed-off
-                                  views the first global route overflows at the crossbar's centre
-                                  (runs 1227-grid_memory-trial-k to -p).
+top routing                       no routed layout on the current floorplan. Built from the
+                                  floorplan with both partitions' final views, the global route
+                                  has no overflow and meets hold, but misses setup by 361.5 ps
+                                  on the core reset's distribution to the crossbar (run
+                                  1227-grid_memory-rebuild). A trial's first detailed-route
+                                  iteration left 24,596 violations, most in the row channel over
+                                  the transfer unit and at the crossbar's centre (run
+                                  1227-grid_memory-route-trial-t).
 top figures                       timing, flat timing, clocks, insertion delay, skew, scan chain
                                   lengths, electrical, power, IR drop, DRC, LVS, the pin order and
                                   the views are not yet measured or written on the current floorplan.
 bank tile                         signed off: the final layout passes every applicable check
                                   of the sign-off command (run 1227-bank_tile-signoff-b).
-transfer unit                     rebuilt on its new outline with a grid that reaches the strip's
-                                  edges and its register files: routed with 0 violations at
-                                  -62.1 ps setup and -11.7 ps hold extracted, and 0.49% (VSS)
-                                  and 0.41% (VDD) of IR drop (run 1227-transfer_unit-route).
-                                  Built again with the clock rule kept on the register tree's
-                                  roots, its global route misses setup by 143.6 ps on input-port
-                                  paths (run 1227-transfer_unit-rebuild-c). Its two-pass ECO,
-                                  final layout, views and sign-off are not done.
+transfer unit                     signed off: the final layout passes every applicable check
+                                  of the sign-off command (run 1227-transfer_unit-signoff-h).
 top mutants                       the check passes (run 1227-grid_memory-mutants), with five
                                   surviving mutants that need better tests.
 macro models                      typical timing views only and power from the specification, so
