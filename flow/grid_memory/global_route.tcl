@@ -59,9 +59,13 @@ file delete $build_dir/5_1_congestion.rpt $build_dir/5_1_congestion_timing.rpt
 # Thirty rounds of the router's extra iterations, since ten left 4 congested edges on the
 # current floorplan and thirty none, at -77.0 ps of setup slack against -147.4 ps. On the
 # earlier floorplans, with hundreds of congested edges, more rounds only detoured wires.
+# The router assigns layers by the wires' resistance as well. Without it the core reset's buffer
+# tree ran one net of 72.8 fF from the column channel to the row channel with 393 ps of wire
+# delay, and setup missed by 369.6 ps at the first route; with it by 49.0 ps, and hold was met
+# (runs 1227-grid_memory-rebuild and -trial-u).
 step "grid_memory: global route"
 pin_access
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+global_route -resistance_aware -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 check_gcell_grid
 estimate_parasitics -global_routing
 report_corner_slack 5_global
@@ -100,7 +104,7 @@ estimate_parasitics -placement
 # Route the balanced tree again from the start
 step "grid_memory: global route of the balanced tree"
 file delete $build_dir/5_1_congestion.rpt
-global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+global_route -resistance_aware -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_top_arrival {SS FF}
 report_corner_slack 5_global_balanced
