@@ -398,9 +398,9 @@ item                              state
 ================================= ===================================================================
 top routing                       no routed layout on the current floorplan. Built from the
                                   floorplan with both partitions' final views, the global route
-                                  has no overflow and meets hold, but misses setup by 361.5 ps
-                                  on the core reset's distribution to the crossbar (run
-                                  1227-grid_memory-rebuild). A trial's first detailed-route
+                                  has no overflow and meets hold, but misses setup by 212.8 ps
+                                  on one core reset path to the crossbar (run
+                                  1227-grid_memory-rebuild-b). A trial's first detailed-route
                                   iteration left 24,596 violations, most in the row channel over
                                   the transfer unit and at the crossbar's centre (run
                                   1227-grid_memory-route-trial-t).
