@@ -140,14 +140,15 @@ set count [make_region grid_out [list $unit_channel_east] $grid_out_cells]
 step "grid_memory: $count grid-out cells at the east end of the channel above the transfer unit"
 
 # Place the top's cells with the margin regions
-# The placer sizes its bins by the movable cells' area over the whole die, most of which the
-# partitions cover, and took 512 by 512 bins of 0.6 um. On the partitions' placed abstracts,
-# without their timing views, the top-level cells then stayed at 45% overflow while the density
-# penalty grew without bound, and the placer stopped (GPL-0305). With 128 by 128 bins, still
-# under a fifth of a channel's width, it converged.
+# This placement only chooses each crossbar cell's channel and half, and the placement with the
+# crossbar regions below places them. It stops at 20% overflow rather than the placer's 10%: on
+# the partitions' placed abstracts, without their timing views, the top-level cells stayed near
+# 45% overflow while the density penalty grew without bound, and the placer stopped (GPL-0305).
+# Bins of a fixed 128 by 128 converged there, but fell below a row's height in the narrow
+# regions, one of which then stalled at full overflow with the timing views (trial w).
 step "grid_memory: global placement"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-global_placement -density 0.6 -bin_grid_count 128 {*}$timing_option
+global_placement -density 0.6 -overflow 0.2 {*}$timing_option
 
 # Crossbar, write bus and command registers in the switch
 # The placer spreads a region over the bounding box of its boxes, and the legalizer rejects
