@@ -400,7 +400,10 @@ top routing                       no routed layout on the current floorplan. Bui
                                   floorplan with both partitions' final views, the global route
                                   has no overflow and meets hold, but misses setup by 212.8 ps
                                   on one core reset path to the crossbar (run
-                                  1227-grid_memory-rebuild-b). A trial's first detailed-route
+                                  1227-grid_memory-rebuild-b). Placed with the first placement
+                                  stopped at 20% overflow, the column channel's cells were packed
+                                  again and the first route overflowed (run
+                                  1228-grid_memory-rebuild-c). A trial's first detailed-route
                                   iteration left 24,596 violations, most in the row channel over
                                   the transfer unit and at the crossbar's centre (run
                                   1227-grid_memory-route-trial-t).
