@@ -373,3 +373,39 @@ proc write_crossbar_graph {cells middle file} {
   }
   close $channel
 }
+
+# Move region members that stick out of their region to the nearest place inside it
+# The legaliser searches for a member's site from the member's own place, within the region's
+# box, so a member that starts a few sites outside the box finds no site at all. The legaliser
+# then drops the region's whole placement and packs its cells against the box's corners.
+proc pull_into_regions {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach group [$block getGroups] {
+    set boxes [[$group getRegion] getBoundaries]
+    foreach inst [$group getInsts] {
+      set cell [$inst getBBox]
+      set best ""
+      set best_distance 1e18
+      foreach box $boxes {
+        set dx [expr {max([$box xMin] - [$cell xMin], 0, [$cell xMax] - [$box xMax])}]
+        set dy [expr {max([$box yMin] - [$cell yMin], 0, [$cell yMax] - [$box yMax])}]
+        if {$dx + $dy < $best_distance} {
+          set best_distance [expr {$dx + $dy}]
+          set best $box
+        }
+      }
+      if {$best_distance == 0} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set left [expr {$x + [$best xMin] - [$cell xMin]}]
+      set right [expr {$x + [$best xMax] - [$cell xMax]}]
+      set bottom [expr {$y + [$best yMin] - [$cell yMin]}]
+      set top [expr {$y + [$best yMax] - [$cell yMax]}]
+      $inst setLocation [expr {min(max($x, $left), $right)}] [expr {min(max($y, $bottom), $top)}]
+      incr count
+    }
+  }
+  return $count
+}

@@ -66,6 +66,10 @@ set column_channel [list $west_inner $south_bottom $east_inner $north_top]
 set row_channel_west [list [expr {$west_inner - 40}] $south_top $west_inner $north_bottom]
 set row_channel_east [list $east_inner $south_top [expr {$east_inner + 40}] $north_bottom]
 
+# Pull region members inside their regions
+set count [pull_into_regions]
+step "grid_memory: $count region members moved inside their regions"
+
 # Legalise
 step "grid_memory: detailed placement"
 detailed_placement -max_displacement {150 60}
