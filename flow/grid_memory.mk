@@ -75,8 +75,9 @@ build/grid_memory/5_route.odb: $(call hashes,build/grid_memory/5_1_global.odb bu
     flow/grid_memory/route.tcl)
 	openroad -threads $(GRID_MEMORY_ROUTE_THREADS) -no_splash -exit flow/grid_memory/route.tcl 2>&1 | tee build/grid_memory/5_route.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
+# The ECO's rounds route the changed nets in detail, at the route stage's thread count.
 build/grid_memory/5_eco.odb: $(call hashes,build/grid_memory/5_route.odb $(GRID_MEMORY_BACKEND) flow/grid_memory/eco.tcl $(GRID_MEMORY_VIEWS))
-	$(OPENROAD) flow/grid_memory/eco.tcl 2>&1 | tee build/grid_memory/5_eco.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
+	openroad -threads $(GRID_MEMORY_ROUTE_THREADS) -no_splash -exit flow/grid_memory/eco.tcl 2>&1 | tee build/grid_memory/5_eco.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
 build/grid_memory/6_final.odb build/grid_memory/6_final.def build/grid_memory/6_final.v build/grid_memory/6_final.spef &: \
     $(call hashes,build/grid_memory/5_eco.odb $(GRID_MEMORY_BACKEND) flow/grid_memory/final.tcl $(GRID_MEMORY_VIEWS))

@@ -1,18 +1,129 @@
 # Grid memory timing ECO on the routed layout
 
 source flow/lib.tcl
+
+# Take the thread count from the command line, as the detailed route does
+set thread_count [thread_count]
 source flow/backend.tcl
 source flow/grid_memory/setup.tcl
 source flow/grid_memory/backend.tcl
 
-# Rounds of repair at most
-# None by default, so the stage extracts and reports the routed layout only. A round's
-# detailed route would start among the violations that the router leaves in the crowded band
-# over the transfer unit, and its run time there has not been measured. ECO_ROUNDS asks for
-# rounds.
-set rounds 0
+# Rounds of repair at most, each with its own detailed route of the changed nets
+# ECO_ROUNDS sets another count, and 0 only extracts and reports the routed layout.
+set rounds 2
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
+}
+
+# Move each port register that is clocked well before the others onto a leaf near the mean
+# The clock stage balances branches, but a register that hangs on a net beside branch buffers
+# keeps that net's early edge. The port budgets count from the port registers' mean arrival,
+# and the sign-off clocks check holds each within 5% of the period of it. Each early register
+# moves to the nearest leaf whose registers are clocked within the tolerance of that mean, and
+# a buffer left without loads is removed. Returns the number of registers moved.
+proc rehang_early_port_registers {port corner tolerance} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+
+  # Registers that an input reaches or that reach an output, as report_top_arrival counts them
+  set inputs [lsearch -all -inline -not -regexp [lmap term [all_inputs] {get_full_name $term}] {^(core_clk|fabric_clk|scan_.*|test_mode)}]
+  set outputs [lsearch -all -inline -not -regexp [lmap term [all_outputs] {get_full_name $term}] {^scan_.*}]
+  set port_cells [get_fanout -from [get_ports $inputs] -flat -endpoints_only -only_cells]
+  lappend port_cells {*}[get_fanin -to [get_ports $outputs] -flat -startpoints_only -only_cells]
+  set port_names [lsort -unique [lmap cell $port_cells {get_full_name $cell}]]
+
+  # Arrival at every register and the port registers' mean
+  set arrivals [dict create]
+  set port_arrivals [dict create]
+  foreach pin [register_clock_pins $port] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set arrival [sta::time_sta_ui [clock_pin_arrival $pin $corner]]
+    dict set arrivals [$inst getName] $arrival
+    if {[lsearch -sorted $port_names [get_full_name [$pin instance]]] >= 0} {
+      dict set port_arrivals [$inst getName] $arrival
+    }
+  }
+  require {[dict size $port_arrivals] > 0} "no port registers on $port"
+  set mean [expr {[tcl::mathop::+ {*}[dict values $port_arrivals]] / [dict size $port_arrivals]}]
+
+  # Leaves whose loads are all registers clocked near the mean
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads [[$iterm getInst] getName]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![llength $loads]} {
+      continue
+    }
+    set leaf_arrivals {}
+    foreach name $loads {
+      if {![dict exists $arrivals $name]} {
+        set leaf_arrivals {}
+        break
+      }
+      lappend leaf_arrivals [dict get $arrivals $name]
+    }
+    if {![llength $leaf_arrivals]} {
+      continue
+    }
+    if {abs([tcl::mathfunc::min {*}$leaf_arrivals] - $mean) < $tolerance && abs([tcl::mathfunc::max {*}$leaf_arrivals] - $mean) < $tolerance} {
+      lappend leaves [list $net [$driver getLocation]]
+    }
+  }
+
+  # Move each early register to the nearest such leaf
+  set moved 0
+  dict for {name arrival} $port_arrivals {
+    if {$arrival >= $mean - $tolerance} {
+      continue
+    }
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+      lassign $leaf net location
+      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+    require {$best ne ""} "no leaf near the mean for the early port register $name"
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    step [format "grid_memory: port register %s clocked at %.1f ps against a mean of %.1f ps moved to %s, %.1f um away" \
+      $name $arrival $mean [$best getName] [ord::dbu_to_microns $best_distance]]
+    incr moved
+
+    # Remove a buffer that drives nothing now
+    set loads 0
+    set driver ""
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads == 0 && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+      step "grid_memory: buffer [$driver getName] removed with its net [$old_net getName]"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+  return $moved
 }
 
 # Read the routed layout at the slow, typical and fast corners
@@ -38,16 +149,18 @@ extract_corners $build_dir/5_eco.spef {SS TT FF}
 report_corner_slack 5_route
 
 # Repair setup at the slow corner and hold at the fast corner, then route the changed nets
+# Early port registers move to a leaf near the mean first, in the same round.
 for {set round 1} {$round <= $rounds} {incr round} {
+  set nets_before [net_signatures]
+  set cells_before [placed_cells]
+  set moved [rehang_early_port_registers $clock_port SS 20.0]
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
   set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]
-  if {$setup >= 0 && $hold >= 0} {
+  if {$setup >= 0 && $hold >= 0 && $moved == 0} {
     step [format "grid_memory: setup %.1f ps and hold %.1f ps met, no repair" $setup $hold]
     break
   }
   step "grid_memory: repair round $round"
-  set nets_before [net_signatures]
-  set cells_before [placed_cells]
   lift_partition_m6_obstructions
   global_route -start_incremental
   repair_timing -setup -setup_margin 5 -repair_tns 100
