@@ -35,10 +35,12 @@ require {$setup >= $setup_floor} "setup $setup ps at global route is below $setu
 require {$hold >= $hold_floor} "hold $hold ps at global route is below $hold_floor ps"
 
 # Route on M2 to M7
+# The router writes its violations every fourth iteration as well, so that a long run's
+# remaining violations can be mapped while it runs.
 step "grid_memory: detailed route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log \
-  -droute_end_iter 64 -verbose 1
+  -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
 
 # Check antennas (the kit's technology LEF has no antenna rules)
 check_antennas -report_file $build_dir/5_route_antennas.rpt
