@@ -33,7 +33,7 @@ build/grid_memory/2_floorplan.odb: $(call hashes,build/grid_memory/1_synth.v $(G
 
 # Placement in the channels and margins, then legalization in a session of its own
 build/grid_memory/3_place.odb: $(call hashes,build/grid_memory/2_floorplan.odb flow/grid_memory/place.tcl \
-    flow/grid_memory/place_legalize.tcl flow/grid_memory/groups.tcl flow/grid_memory/bisect.py $(GRID_MEMORY_SETUP) constraints/grid_memory.func.sdc \
+    flow/grid_memory/place_legalize.tcl flow/grid_memory/groups.tcl flow/grid_memory/bisect.py flow/backend.tcl $(GRID_MEMORY_SETUP) constraints/grid_memory.func.sdc \
     $(wildcard $(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition)_SS.lib)))
 	$(OPENROAD) flow/grid_memory/place.tcl 2>&1 | tee build/grid_memory/3_place.log | grep --line-buffered -E '^\[[0-9:]+\]|ERROR|FAIL|^ +slack|^worst|^tns|^wns'
 	$(OPENROAD) flow/grid_memory/place_legalize.tcl 2>&1 | tee build/grid_memory/3_place_legalize.log | grep --line-buffered -E '^\[[0-9:]+\]|ERROR|FAIL|^ +slack|^worst|^tns|^wns'

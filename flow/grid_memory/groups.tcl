@@ -9,9 +9,10 @@ proc is_logic_cell {inst} {
   return [expr {![$master isBlock] && [$master getType] eq "CORE"}]
 }
 
-# Whether an instance is a flip-flop
+# Whether an instance is a flip-flop, plain or scan
 proc is_flop {inst} {
-  return [string match DFF* [[$inst getMaster] getName]]
+  set name [[$inst getMaster] getName]
+  return [expr {[string match DFF* $name] || [string match SDF* $name]}]
 }
 
 # Signal nets of top ports matching a pattern

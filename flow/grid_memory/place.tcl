@@ -251,6 +251,27 @@ step "grid_memory: $count more cells joined the group of their neighbours"
 set count [claim_stranded_cells]
 step "grid_memory: $count free cells over partitions or regions went to the nearest region"
 
+# Place the scan flops themselves from here on
+# The scan stage swaps each flop for its scan twin, 0.27 um wider. Swapped after placement, the
+# grid-out store's 2,048 flops grew by a quarter in place, and the channel above the transfer
+# unit went from the placer's 52% to 57 to 85% of its rows in 10 um bins (run
+# 1228-grid_memory-rebuild-d). The first placement keeps the plain flops, since with the scan
+# flops the top-level cells stalled near 50% overflow until the placer diverged (GPL-0305).
+# The swap rebuilds each flop, so each one joins its group again. The back-end procedures are
+# read only here, after the cell list is set, since they add SLVT to it.
+source flow/backend.tcl
+set flop_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[scan_master [[$inst getMaster] getName]] ne "" && [$inst getGroup] ne "NULL"} {
+    dict set flop_groups [$inst getName] [$inst getGroup]
+  }
+}
+set swapped [swap_scan_flops]
+dict for {name group} $flop_groups {
+  $group addInst [$block findInst $name]
+}
+step "grid_memory: $swapped flops swapped for scan flops, [dict size $flop_groups] of them in regions"
+
 # Place again with the crossbar regions
 # This pass is not timing driven. The placer's timing repair rebuffers nets as it goes, and
 # once the regions spread the loads of wide nets, such as the core reset and the grid-out read

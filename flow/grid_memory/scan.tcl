@@ -21,8 +21,8 @@ apply_dont_use
 set released [release_regions]
 step "grid_memory: released $released placement regions"
 
-# Swap flops for scan flops
-# Only the top's own flops are in this database, since the partitions are abstracts.
+# Swap any plain flops left for scan flops
+# The placement has swapped the top's flops already, and the partitions are abstracts here.
 step "grid_memory: swapping flops for scan flops"
 set flop_count [swap_scan_flops]
 step "grid_memory: swapped $flop_count flops"
