@@ -548,16 +548,25 @@ proc check_partition {level block floorplan_block} {
 }
 
 # Scan chain length
+# The top places its scan flops before the scan stage stitches them, so a floorplan or
+# placement database may hold scan flops without chains. From the scan stage on, every scan
+# flop must be on a chain.
 proc check_scan {level block} {
-  global scan_chain_limit
+  global scan_chain_limit level_databases_read
   set scan_flops 0
+  set stitched 0
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
       incr scan_flops
+      set scan_input [$inst findITerm SI]
+      if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
+        incr stitched
+      }
     }
   }
-  if {$scan_flops == 0} {
-    report_rule "scan chain length" $level "no scan flops, chains not stitched yet" "at most $scan_chain_limit" SKIP
+  set stage [file rootname [file tail [dict get $level_databases_read $level]]]
+  if {$scan_flops == 0 || ($stitched == 0 && $stage in {2_floorplan 3_place})} {
+    report_rule "scan chain length" $level "$scan_flops scan flops, chains not stitched yet in $stage" "at most $scan_chain_limit" SKIP
     puts "check_floorplan: note, $level has no scan chains yet, so the chain length rule is skipped"
     return
   }
@@ -1540,8 +1549,10 @@ puts "check_floorplan: [join $scope {, }]"
 puts [format "  %-24s %-16s %-64s %-18s %s" rule level figure limit result]
 set blocks [dict create]
 set floorplan_blocks [dict create]
+set level_databases_read [dict create]
 foreach level $check_levels {
   lassign [level_files $level] latest floorplan
+  dict set level_databases_read $level $latest
   set block [load_block $latest $level]
   dict set blocks $level $block
   if {$block eq "NULL"} {
