@@ -226,9 +226,12 @@ ERROR collision bit sets.
        cells that straddle the east tiles' edge it had cut the channel's M6 to the top's share
        there too. With thirty rounds of the router's extra iterations, the top rebuilt on the
        bank tile's final layout routes globally with no overflow, before and after repair. Not
-       yet met: a detailed route of the top on the current floorplan.
+       yet met: a detailed route of the top on the current floorplan. Its violations on M6, V6
+       and M7 over the tiles' inner 12 µm, where the crossbar's runs on M7 turn into the
+       channel on the top's M6 tracks, hardly fall from one iteration to the next.
      - the top's global routes, overflow by layer and the congestion map
-       (1226-grid_memory-global-route-a to -y, 1226-grid_memory-global-route-capacity)
+       (1226-grid_memory-global-route-a to -y, 1226-grid_memory-global-route-capacity), and
+       the map of the detailed route's violations (1228-grid_memory-route-map-d)
    * - F2
      - The IR-drop check feeds a partition's current in at the middle of each of its 32 nm M6
        supply pins, so the strip brings the unit's 23.6 mW in on one line at the channel's south
