@@ -93,7 +93,8 @@
       "+test=periodic +seed=8",
       "+test=corner +seed=9",
       "+test=saturation +seed=10",
-      "+test=smooth +seed=11"
+      "+test=smooth +seed=11",
+      "+test=reset_response +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -115,7 +115,9 @@ module grid_memory_ahb_slave (
   end
 
   // Drive the response
+  // The bus reset clears the error flop only at the edge after it starts to act, so HRESP is
+  // masked like HREADYOUT. An ERROR set at that edge or the one before would otherwise show.
   assign ahb_hreadyout = ~busy | fabric_reset;
-  assign ahb_hresp = error;
+  assign ahb_hresp = error & ~fabric_reset;
 
 endmodule

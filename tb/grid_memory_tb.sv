@@ -205,6 +205,32 @@ module grid_memory_tb;
     end
   end
 
+  // Check the bus response while the bus reset acts
+  // The bus reset acts from the second rising edge that samples ahb_hresetn low until the pin
+  // rises. In each of those cycles the slave must show HREADYOUT high with OKAY, whatever
+  // response it was giving when the reset came.
+  int bus_reset_edges = 0;
+
+  // Count the edges that sample the bus reset low
+  always @(posedge fabric_clk) begin
+    if (ahb_hresetn === 1'b0) begin
+      bus_reset_edges++;
+    end
+    else begin
+      bus_reset_edges = 0;
+    end
+  end
+
+  // Check the response mid-cycle
+  always @(negedge fabric_clk) begin
+    if (bus_reset_edges >= 2 && ahb_hresetn === 1'b0) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+        fail($sformatf("HREADYOUT %b HRESP %b after %0d fabric edges of the bus reset", ahb_hreadyout, ahb_hresp,
+                       bus_reset_edges));
+      end
+    end
+  end
+
 
   // Print a progress line
   function automatic void note(input string message);
@@ -1902,6 +1928,112 @@ module grid_memory_tb;
     round_trip(100, 100);
   endtask
 
+  // Place a bus reset against a core reset around one transfer
+  // Kind 0 is a SCRATCH word write whose data phase waits for the acknowledge, kind 1 a byte
+  // write that gets ERROR for its size, and kind 2 a word write while the slave already sees the
+  // core reset. The bus reset falls the offset after the core reset for kind 0, and the offset
+  // after the edge before the address phase for the others. Both resets hold for their minimum
+  // lengths, and the monitor of the bus response checks every cycle in which the bus reset acts.
+  task automatic reset_response_case(input int kind, input int index, input realtime offset);
+    realtime address_edge;
+    realtime core_fall;
+    realtime bus_fall;
+    realtime core_release;
+    logic [31:0] read_data;
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic error;
+    register_write(ADDRESS_CONTROL, 32'h0000_5551);
+
+    // Take the address phase at the sixth fabric edge from here
+    ahb.align();
+    address_edge = ahb.last_rising_edge + 6.0 * fabric_period;
+
+    // Place both reset falls
+    // The 0.1 ns keeps every reset edge off the fabric edges and the master's drive points.
+    if (kind == 2) begin
+      core_fall = address_edge - 4.0 * fabric_period + 0.1;
+      bus_fall = address_edge - fabric_period + 0.1 + offset;
+    end
+    else if (kind == 1) begin
+      core_fall = address_edge + fabric_period + 0.1;
+      bus_fall = address_edge - fabric_period + 0.1 + offset;
+    end
+    else begin
+      core_fall = address_edge + fabric_period + 0.1;
+      bus_fall = core_fall + offset;
+    end
+    fork
+      // Run the transfer
+      begin
+        repeat (5) ahb.align();
+        ahb.transfer(1'b1, ADDRESS_SCRATCH, 32'h7e00_0000 + 32'(index), (kind == 1) ? 3'd0 : 3'd2, read_data,
+                     error);
+      end
+      // Pulse the core reset
+      begin
+        #(core_fall - $realtime);
+        core_rst_n = 1'b0;
+        repeat (core_reset_cycles) @(posedge core_clk);
+        #(core_period * 0.4);
+        core_rst_n = 1'b1;
+        core_release = $realtime;
+      end
+      // Pulse the bus reset
+      begin
+        #(bus_fall - $realtime);
+        ahb_hresetn = 1'b0;
+        repeat (fabric_reset_cycles - 1) @(posedge fabric_clk);
+        release_fabric_reset();
+      end
+    join
+
+    // Check the transfer's own response
+    if (ahb.hung) begin
+      abort_run($sformatf("transfer %0d hung with a bus reset %0.3f ns from its reference", index, offset));
+    end
+    if (kind != 0 && !ahb.aborted && !error) begin
+      fail($sformatf("transfer %0d answered OKAY, expected ERROR", index));
+    end
+
+    // Read SCRATCH first, then write it and read it back
+    first_read_after_core_reset(core_release, ADDRESS_SCRATCH, value);
+    if (value !== 32'h0) begin
+      fail($sformatf("SCRATCH 0x%08h after both resets around transfer %0d, expected 0x00000000", value, index));
+    end
+    check_register(ADDRESS_CONTROL, RESET_CONTROL, "CONTROL after both resets");
+    pattern = 32'h5a5a_0000 + 32'(index);
+    register_write(ADDRESS_SCRATCH, pattern);
+    check_register(ADDRESS_SCRATCH, pattern, "SCRATCH written after both resets");
+  endtask
+
+  // Sweep the bus reset in eighths of a fabric cycle against a core reset
+  task automatic test_reset_response();
+    string names [3];
+    int offset_count;
+    int failed;
+    int failures_before;
+    names = '{"SCRATCH write waiting for its acknowledge", "byte write answered ERROR",
+              "word write during the core reset"};
+    offset_count = 48;
+    start_design();
+
+    // Sweep each kind and count the offsets that fail
+    for (int kind = 0; kind < 3; kind++) begin
+      note($sformatf("bus reset in %0d eighths of a fabric cycle around a %s", offset_count, names[kind]));
+      failed = 0;
+      for (int k = 0; k < offset_count; k++) begin
+        failures_before = failures + ahb.protocol_errors;
+        reset_response_case(kind, kind * offset_count + k, fabric_period * real'(k) / 8.0);
+        if (failures + ahb.protocol_errors > failures_before) begin
+          failed++;
+          note($sformatf("offset %0d eighths around a %s failed", k, names[kind]));
+        end
+      end
+      note($sformatf("%0d of %0d offsets around a %s failed", failed, offset_count, names[kind]));
+    end
+  endtask
+
 
   initial begin
     realtime phase_ps;
@@ -1961,6 +2093,10 @@ module grid_memory_tb;
       "reset_both": begin
         watchdog_ns = 100000.0;
         test_reset_both();
+      end
+      "reset_response": begin
+        watchdog_ns = 40000.0;
+        test_reset_response();
       end
       "backpressure", "periodic", "corner", "saturation", "smooth": begin
         string name;

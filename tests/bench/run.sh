@@ -23,6 +23,7 @@ periodic:+test=periodic +seed=8
 corner:+test=corner +seed=9
 saturation:+test=saturation +seed=10
 smooth:+test=smooth +seed=11
+reset_response:+test=reset_response +seed=12
 "
 
 # Pick the design files and the macro models in rtl/macros
