@@ -10,9 +10,16 @@ create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
 set_clock_uncertainty -setup 40 [get_clocks fabric_clk]
 set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 
-# Hold scan shift on, with the clock gates open through test_mode
-set_case_analysis 1 [get_ports scan_enable]
-set_case_analysis 1 [get_ports test_mode]
+# Hold every scan flop in shift
+# The case analysis sits on the scan flops' select pins, not on the scan_enable and test_mode
+# ports. Held at 1, the ports would also hold each clock gate's test enable, and the timing tool
+# then passes no clock through the gate, so no register behind a gate would be timed. Before
+# the scan stage the netlist has no scan flops, and the mode selects nothing.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops] > 0} {
+  # Select the scan input of every scan flop
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 
 # Drive and load every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -73,6 +80,7 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+
 
 # Scan ports
 set core_scan_inputs [concat [get_ports {scan_enable test_mode}] \

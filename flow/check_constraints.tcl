@@ -19,12 +19,7 @@ read_db $floorplan
 read_sdc_strict $sdc
 
 # Fail on unconstrained endpoints, missing clocks, loops and ports without delays
-# In shift mode the clock gates' test enable is held at 1, and OpenSTA passes no clock edge
-# through such a gate, so the registers behind gates are left out of the endpoint check there.
-set checks {-loops -no_input_delay -no_output_delay -generated_clocks}
-if {$mode ne "shift"} {
-  lappend checks -unconstrained_endpoints -no_clock
-}
-set clean [check_setup -verbose {*}$checks]
+set clean [check_setup -verbose -unconstrained_endpoints -no_clock -loops -no_input_delay -no_output_delay \
+  -generated_clocks]
 require {$clean} "$sdc leaves the paths above unconstrained or unclocked"
 step "$level: $mode constraints PASS"

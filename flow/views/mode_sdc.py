@@ -164,6 +164,10 @@ def main():
             if re.fullmatch(r"set \w+ \[at_mean_arrival \w+\]", command):
                 result.append(command)
                 continue
+            # Leave out a Tcl block, such as the scan flops' case analysis in shift
+            if command[0].isspace() or command.split()[0] in ("if", "}"):
+                left_out.append("line of a Tcl block")
+                continue
             if command.split()[0] in BUDGET_COMMANDS:
                 for name, value in values.items():
                     command = command.replace(f"${name}", value)

@@ -100,6 +100,21 @@ else
   failed=1
 fi
 
+# Bank tile shift constraints that hold the scan_enable and test_mode ports
+# The check must fail on the registers that the held clock gates leave unclocked.
+echo "cases: shift_ports_held, expecting FAIL"
+if env LEVEL=bank_tile MODE=shift CONSTRAINTS=$cases/shift_ports_held/bank_tile.shift.sdc \
+    openroad -threads 4 -no_splash -exit flow/check_constraints.tcl > "$build/shift_ports_held.log" 2>&1; then
+  echo "cases: shift_ports_held passed, see $build/shift_ports_held.log"
+  failed=1
+elif grep -q "unconstrained endpoints" "$build/shift_ports_held.log"; then
+  grep -E "^Warning: There are|^FAIL" "$build/shift_ports_held.log" | sed 's/^/  /'
+  echo "cases: shift_ports_held failed as it must"
+else
+  echo "cases: shift_ports_held failed without naming unconstrained endpoints, see $build/shift_ports_held.log"
+  failed=1
+fi
+
 # Flat timing of the placed levels with an 88.9 ps core clock
 check flat_timing_short_period FAIL env FLAT_TIMING_SOURCE=placed FLAT_TIMING_SDC_DIR=$cases/flat_timing_short_period \
   sta -no_splash -exit scripts/flat_timing.tcl
