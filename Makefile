@@ -208,13 +208,14 @@ model-check:
 	python3 model/make_cases.py --check
 	python3 model/word_map.py
 
-# Unit benches of the bank tile, the transfer unit, its arithmetic and the top
+# Unit benches of the bank tile, the transfer unit, its arithmetic, the top and its crossings
 .PHONY: unit-tests
 unit-tests:
 	bash tests/unit/bank_tile/run.sh
 	bash tests/unit/transfer_arithmetic/run.sh
 	bash tests/unit/transfer_unit/run.sh
 	bash tests/unit/grid_memory/run.sh
+	bash tests/unit/reset_crossing/run.sh
 
 # Function checks of the top by the sign-off command
 # The bank tile's run adds its own bench, which the top's configuration does not run.

@@ -75,12 +75,22 @@ set_false_path -hold -from [get_ports core_rst_n]
 # The clocks are asynchronous. Each crossing is a request, acknowledge or reset flag into a
 # two-flop synchroniser, or address, write data or read data held stable for as long as
 # the synchronised request or acknowledge that qualifies it. Each path is bounded to one
-# core period and its hold check is cut.
+# core period, the synchroniser inputs below more tightly, and its hold check is cut.
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
 
+# Synchroniser inputs of the reset and transfer handshakes
+set synchroniser_bound 300
+set synchroniser_inputs [get_pins {reset_block.core_state_synchronizer.first_stage_reg*/D \
+  ahb_crossing.request_synchronizer.first_stage_reg*/D ahb_slave.acknowledge_synchronizer.first_stage_reg*/D}]
+# Bound each to 300 ps, within the one-period bound above
+# The reset minimums of the specification, section Resets, count on the core reset state, the
+# request and the acknowledge reaching their synchronisers soon after their launching edge. The
+# two that meet in the drop of a transfer then add up to well under 4 core periods less 2 fabric
+# periods, 888.9 ps. tests/unit/reset_crossing delays these inputs by this bound in simulation.
+set_max_delay $synchroniser_bound -ignore_clock_latency -to $synchroniser_inputs
 
 # Scan ports
 set core_scan_inputs [concat [get_ports {scan_enable test_mode}] \
