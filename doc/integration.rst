@@ -168,14 +168,20 @@ clock          mode  period       setup uncertainty   hold uncertainty   ports
 ``fabric_clk`` shift 10 ns        40 ps               8 ps               scan chain 0
 ============== ===== ============ =================== ================== ==========================
 
+You may stop ``fabric_clk`` while no AHB-Lite transfer is in progress, and ``core_clk`` while
+STATUS.busy is 0 and no transfer is in progress. The functions hold with either clock at or
+slower than its rated period, and the reset minimums hold at the rated periods.
+
 An AHB-Lite transfer crosses to the core by a request and acknowledge handshake, with its address
 and data held, through two-flop synchronisers in each direction (Grid memory interface, section
 AHB-Lite slave). ``ahb_hreadyout`` stays low until the acknowledge returns, which takes about 5
 to 12 wait states at the functional clocks. The mode constraints bound every path between the
 two clocks, in both directions, to a maximum delay of 888.9 ps without clock latency, and cut its
-hold check. The sign-off configuration ``signoff/grid_memory.toml`` declares the core reset as
-a reset crossing into its synchroniser, the request, the acknowledge and the core reset state as
-two-flop synchronisers, and the held address, write data and read data as qualified by them.
+hold check. They bound the inputs of the synchronisers of the core reset state, the request and
+the acknowledge to 300 ps each, as the reset minimums need (specification, section Resets). The
+sign-off configuration ``signoff/grid_memory.toml`` declares the core reset as a reset crossing
+into its synchroniser, the request, the acknowledge and the core reset state as two-flop
+synchronisers, and the held address, write data and read data as qualified by them.
 
 The crossings check passed on the earlier floorplan's layout in run 1225-grid_memory-signoff,
 and it has not run on the current floorplan. These paths lie inside the block and its timing
@@ -262,7 +268,7 @@ in its section Resets.
 ===================================== ================ ===================
 case                                  core_clk cycles  fabric_clk cycles
 ===================================== ================ ===================
-``core_rst_n`` low, minimum           5                4
+``core_rst_n`` low, minimum           5                5
 ``ahb_hresetn`` low, minimum          none             5
 core release to first OKAY transfer   2                2
 ===================================== ================ ===================
@@ -275,8 +281,8 @@ You reset the block in this order.
 #. Release ``ahb_hresetn`` on a ``fabric_clk`` edge within its 530 ps input budget. Release
    ``core_rst_n`` at any time, since it enters a synchroniser.
 #. Start the first AHB-Lite transfer with its address phase at least 2 ``core_clk`` plus 2
-   ``fabric_clk`` cycles after ``core_rst_n`` rises. An earlier transfer gets the two-cycle ERROR
-   response and has no effect.
+   ``fabric_clk`` cycles after ``core_rst_n`` rises. An earlier transfer either gets the two-cycle
+   ERROR response and has no effect, or is served.
 #. Write CLEAR and then LOAD_RHS to COMMAND before the first SWEEP or VCYCLE.
 
 If you release both resets together and want the first transfer after ``ahb_hresetn`` rises to be
@@ -315,8 +321,10 @@ Test modes
 
 The block has two modes, and the constraints define no other (specification, section Clocks and
 modes). In the RTL, ``scan_enable`` or ``test_mode`` high opens every clock gate through the
-gate's test enable. In the functional mode every path from a ``scan_in`` port or to a
-``scan_out`` port is false, because no data moves along a chain.
+gate's test enable. The shift constraints hold every scan flop's SE pin at 1 and leave both ports
+free, so that the clock passes the gates and the registers behind them are timed in shift. In the
+functional mode every path from a ``scan_in`` port or to a ``scan_out`` port is false, because no
+data moves along a chain.
 
 ====== =============== ============= ========================= ==========================================
 mode   ``scan_enable`` ``test_mode`` clocks                    constraints

@@ -140,7 +140,7 @@ ERROR          [6]       residual_saturation     RW1C   0           a residual c
 ERROR          [7]       restriction_saturation  RW1C   0           a coarse right-hand side clamped
 ERROR          [8]       prolongation_saturation RW1C   0           a corrected fine point clamped
 ERROR          [9]       command_busy            RW1C   0           COMMAND written while busy
-SWEEP_CYCLES   [15:0]    cycles                  RO     0           core cycles of the last sweep, low 16 bits
+SWEEP_CYCLES   [15:0]    cycles                  RO     0           core cycles of the last sweep, 65,534 for 65,534 or more
 RESIDUAL_SUM_0 [31:0]    sum                     RO     0           ``Q[31:0]``
 RESIDUAL_SUM_1 [31:0]    sum                     RO     0           ``Q[63:32]``
 RESIDUAL_SUM_2 [15:0]    sum                     RO     0           ``Q[79:64]``
@@ -156,15 +156,18 @@ therefore reports only the first event after a core reset (for bits 5 and 6, the
 clamps), and once you clear it, it stays clear until the next core reset.
 
 ``Q`` is the sum of squares of the level-0 residual after the pre sweeps of the last V-cycle. Read
-RESIDUAL_SUM and LATENCY only while STATUS.busy is 0, because they change while an operation
-runs. Read SWEEP_CYCLES after a SWEEP operation. Its value after VCYCLE is not specified.
+RESIDUAL_SUM and LATENCY only while STATUS.busy is 0. RESIDUAL_SUM changes only during VCYCLE,
+LATENCY only during PROBE, and SWEEP_CYCLES only during SWEEP and VCYCLE. Read SWEEP_CYCLES
+after a SWEEP operation. Its value after VCYCLE is not specified.
 
 Operations
 ==========
 
 You start an operation by writing its code to COMMAND. STATUS.busy reads 1 in every read that
-starts after the COMMAND write has completed, and falls when the operation has ended. The
-operation takes CONTROL and COUNT as they are when it starts. Codes 0 and 7 start nothing.
+starts after the COMMAND write has completed, and falls when the operation has ended. For
+READ_OUT, busy falls when its last word has entered the grid-out buffer, so up to 17 words can
+still wait at grid-out. The operation takes CONTROL and COUNT as they are when it starts. Codes 0
+and 7 start nothing.
 
 ==== ========= ================================= ================================= ========================================
 code name      grid-in words                     grid-out words                    result
@@ -407,7 +410,7 @@ figure in the ``fabric_clk`` column. ``ahb_hresetn`` is released on ``fabric_clk
 ===================================== ================ =================== =========================================
 case                                  core_clk cycles  fabric_clk cycles   covers
 ===================================== ================ =================== =========================================
-``core_rst_n`` low, minimum           5                4                   synchroniser, one gated edge, crossing to
+``core_rst_n`` low, minimum           5                5                   synchroniser, one gated edge, crossing to
                                                                            the slave and the drop of a transfer
 ``ahb_hresetn`` low, minimum          none             5                   synchronised assertion, the slave, and the
                                                                            core side of a transfer's handshake
@@ -419,7 +422,9 @@ The last row means that a transfer whose address phase comes at least 2 ``core_c
 and reset_both runs of the top testbench and the four-state reset check hold both resets for
 exactly these minimums and pass on the RTL. In those runs the first access after a core reset
 was answered ERROR at most once. The reset_core and reset_fabric runs also fail when either
-reset is shortened to 3 edges.
+reset is shortened to 3 edges. The reset_response run places the fall of ``ahb_hresetn`` in
+eighths of a fabric cycle against a core reset around a transfer, and every run checks that
+``ahb_hresp`` is OKAY in each cycle in which the bus reset acts.
 
 Scan
 ====

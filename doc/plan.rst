@@ -292,7 +292,9 @@ slot cycle requests                             macro accesses in the tile
 The serve data sits in the return registers in slot cycles 5 and 6. For an interior word the
 tile computes ``r`` for all four points. At ``LANES = 2`` the two stencil lanes take two cycles,
 which the slot allows. Row -1 and the row halo words are not computed. The tile reads them from
-its residual-halo area, which holds zeros when halo exchange is disabled.
+its residual-halo area, which holds zeros when halo exchange is disabled. A row -1 position
+carries its stored word whole, and the halo position of row ``y`` carries ``r(-1, y, z)`` in slot 0
+and zeros in the other slots. In face-x mode every such position carries zeros.
 
 Tile ``k`` drives the residual word of slot ``s`` on both return lanes together
 (``return_data[127:0]``, with ``return_residual`` set) from its return register in cycle
@@ -316,10 +318,24 @@ so the buffer never fills. The transfer unit sends no writes during a smoothing 
 Other tile commands
 -------------------
 
+A tile takes its commands in this encoding. ``command_level`` gives the level of passes and of
+CLEAR_RESIDUAL_HALO.
+
+===================== =================== ==============================================================
+``command_operation`` command             ``command_argument``
+===================== =================== ==============================================================
+1                     smoothing pass      ``[0]`` the colour
+2                     residual pass       ``[1:0]`` the mode, 0 restrict, 1 face x, 2 face y, 3 face z
+3                     CLEAR               the level mask
+4                     CLEAR_RESIDUAL_HALO none
+5                     PROBE               ``[1:0]`` the bank, ``[2]`` set for the tile index as the address
+0, 6, 7               none                none, ``status_done`` pulses
+===================== =================== ==============================================================
+
 CLEAR writes zero to every potential word of the levels in its level mask, halos included, and
-to the residual-halo area, one word a cycle in each tile. CLEAR_RESIDUAL_HALO zeroes the
-residual-halo area of one level. PROBE makes one lane-0 request, pair 0, to the given bank.
-Serve requests are answered whenever they arrive, also while a tile is idle.
+to the residual-halo area of those levels, one word a cycle in each tile. CLEAR_RESIDUAL_HALO
+zeroes the residual-halo area of one level. PROBE makes one lane-0 request, pair 0, to the given
+bank. Serve requests are answered whenever they arrive, also while a tile is idle.
 
 A command leaves the transfer unit's command register in cycle ``t``, the top's broadcast
 register in ``t + 1``, and is captured by every tile's command input register in ``t + 2``. A
@@ -367,8 +383,7 @@ Write bus
   A write goes from the transfer unit's write register (edge 0) through one crossbar register
   (1) to the tile's write register (2, at its pins), and the macro writes it in the next cycle
   (3). The bus carries one word per cycle in total. The transfer unit never issues, in one cycle,
-  a write and a read request to the same macro (``address[9:8]``) of the same bank with
-  different rows.
+  a write and a read request to the same macro (``address[9:8]``) of the same bank.
 
 Latency probe
   While PROBE runs, the top counts for each requester ``r`` and bank ``b`` the cycles from the
@@ -400,8 +415,8 @@ Prolongation
 Prolongation from level ``L + 1`` to level ``L`` runs while the tiles are idle. The transfer
 unit reads coarse potential words, halo included, and fine potential words over the crossbar,
 with both lanes of one address (lane 0 pair 0 and lane 1 pair 1) giving a whole word. It writes
-each corrected interior fine word back over the write bus. It handles at least one fine word per
-8 cycles, so the level-0 step takes at most about 8,200 cycles.
+each corrected interior fine word back over the write bus. It reads one fine word per 8 cycles
+within a plane and pauses between planes, so the level-0 step takes about 9,000 cycles.
 
 V-cycle
 =======
@@ -449,7 +464,10 @@ PROBE     measures the remote-read latency from every requester to every bank
 LOAD_RHS and READ_OUT use the order ``z = 0`` to 15, then ``y = 0`` to 15, then ``i = 0`` to 3.
 SWEEP reports the cycles of its last sweep, from the red command to the end of the black pass.
 When halo exchange is disabled, the zeros that CLEAR leaves in the level-0 halos are a fixed
-zero boundary. The interface document gives each operation as the host sees it.
+zero boundary. The coarse levels place the low boundary one fine point further out (coarse point
+-1 is at fine -2), so at the reset values of CONTROL a V-cycle reduces ``Q`` by a factor of only
+3 to 8, against about 20 to 30 in a periodic box with halo exchange. The interface document
+gives each operation as the host sees it.
 
 PROBE runs once for each bank ``b``. The tiles issue PROBE(``b``). When the command leaves the
 transfer unit in cycle ``t``, every tile holds its request in its request register in cycle
@@ -576,8 +594,8 @@ Fabric reset alone
   ``fabric_clk``, as AHB-Lite requires. The internal fabric reset is active only while
   ``ahb_hresetn`` and its two-flop synchronised copy are both low. Its assertion is therefore
   synchronised, and its release is immediate and timed with the AHB budget, so a transfer in the
-  first cycle after the release is served. ``ahb_hreadyout`` is forced to 1 by the internal
-  fabric reset through one gate. The fabric reset touches only the AHB slave. The registers,
+  first cycle after the release is served. The internal fabric reset forces ``ahb_hreadyout`` to
+  1 and ``ahb_hresp`` to OKAY, each through one gate. The fabric reset touches only the AHB slave. The registers,
   which are in the core domain, keep their values, and a running operation goes on.
 
 Both together
@@ -592,7 +610,7 @@ when you time the pin from that clock.
 ===================================== ================ =================== =====================================================
 case                                  core_clk cycles  fabric_clk cycles   covers
 ===================================== ================ =================== =====================================================
-``core_rst_n`` low, minimum           5                4                   synchroniser, one gated edge, crossing to the fabric
+``core_rst_n`` low, minimum           5                5                   synchroniser, one gated edge, crossing to the fabric
                                                                            and the drop of a pending AHB transfer
 ``ahb_hresetn`` low, minimum          none             5                   synchronised assertion, one edge of the slave, and
                                                                            the core side of a transfer's handshake
@@ -616,9 +634,14 @@ release then waits for that acknowledge to fall instead of completing on it.
 
 In both cases the fifth edge covers a request or acknowledge that changes a clock-to-output delay
 after an edge of the other clock. In zero-delay simulation, where it changes at the edge itself, 4
-edges suffice. After the core reset, a transfer whose address phase comes at least 2 ``core_clk``
-plus 2 ``fabric_clk`` cycles after ``core_rst_n`` rises is answered OKAY. Two core edges release the
-synchronised reset, and two fabric edges carry the release to the slave.
+edges suffice. The derivation holds while the core reset state and the request together reach
+their synchronisers within 4 core periods less 2 fabric periods (888.9 ps) of their launching
+edges, and the 300 ps bound on each (see Clocks and modes) leaves 288.9 ps of that. A simulation
+of the reset block, slave, crossing and registers puts a 5-edge core reset at 522 points across
+a SCRATCH write and reads SCRATCH after the release. With all three inputs delayed by 300 ps no
+read is wrong, the first wrong read comes at 450 ps, and at 888.9 ps 24 reads are wrong. After the core reset, a transfer whose address phase comes at least 2 ``core_clk``
+plus 2 ``fabric_clk`` cycles after ``core_rst_n`` rises is answered OKAY. Two core edges release
+the synchronised reset, and two fabric edges carry the release to the slave.
 
 The reset_core, reset_fabric and reset_both runs of the top testbench and the four-state reset
 check hold both resets for exactly 5 edges, and all pass on the RTL. In the reset_core and
@@ -645,8 +668,12 @@ clock          mode  period      setup uncertainty    hold uncertainty    ports
 The two clocks are asynchronous. The AHB-Lite slave is the only logic on ``fabric_clk``. Each
 transfer crosses to the core by a request and acknowledge handshake with held address and data,
 through two-flop synchronisers. Every crossing and asynchronous input is bounded by a maximum
-delay of 888.9 ps. ``func`` and ``shift`` are the only modes. In ``shift``, ``scan_enable`` and
-``test_mode`` are held high and both clocks run at 100 MHz.
+delay of 888.9 ps with no hold check, and the inputs of ``core_state_synchronizer`` (the core
+reset state), ``request_synchronizer`` and ``acknowledge_synchronizer`` by 300 ps each. ``func``
+and ``shift`` are the only modes. In ``shift``, ``scan_enable`` and ``test_mode`` are held high
+and both clocks run at 100 MHz. The shift constraints of every level hold the select pin (SE) of
+every scan flop at 1 and leave both ports free, so that the clock passes every clock gate and the
+registers behind the gates are timed.
 
 Every level has full scan with chains of at most 300 flops (250 planned), one clock domain per
 chain, stitched by location. Each bank tile has 24 chains, the transfer unit 30 for its 7,672
