@@ -52,6 +52,15 @@ proc report_text {args} {
   return $text
 }
 
+# Worst setup slack of the paths that start at a macro, or nothing
+proc macro_slack {macros} {
+  set paths [find_timing_paths -from $macros -path_delay max -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [format %.1f [get_property [lindex $paths 0] slack]]
+}
+
 # Time one mode at one corner
 proc time_scene {mode corner} {
   global top partitions levels lib_dir source build
@@ -108,6 +117,29 @@ proc time_scene {mode corner} {
     set_propagated_clock [all_clocks]
   } else {
     puts "flat_timing: $mode $corner: ideal clocks, since placement has no clock tree"
+  }
+
+  # Derate the macros by 10%, as the partitions' constraints do
+  # The top's constraints derate every cell by 5%, and they read no macro. The macros have only a
+  # typical timing view, so the sign-off timing rule derates them by 10%. The worst path from a
+  # macro is timed before and after, and the derate must make it worse. In shift, the scan flops
+  # take no macro output, and no path may start at a macro.
+  set macros [get_cells -hierarchical -filter "ref_name =~ fake*"]
+  if {[llength $macros] != 18} {
+    error "found [llength $macros] macros, expected 18"
+  }
+  set before [macro_slack $macros]
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells {fakeram_256x128/* fakeregfile_64x64/*}]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells {fakeram_256x128/* fakeregfile_64x64/*}]
+  set after [macro_slack $macros]
+  if {$mode eq "shift" && $before eq "" && $after eq ""} {
+    puts "flat_timing: $mode $corner: no timed path starts at a macro"
+  } elseif {$before eq "" || $after eq ""} {
+    error "no timed path starts at a macro"
+  } elseif {!($after < $before)} {
+    error "the macro derate left the worst slack from a macro at $after ps"
+  } else {
+    puts "flat_timing: $mode $corner: worst setup slack from a macro $before ps at 5% derate, $after ps at 10%"
   }
 
   # Check that every load of a driven net is annotated
