@@ -17,7 +17,17 @@ STUB_LIMIT = 9
 STUB = re.compile(r"\( (\S+) (\S+) \)(\s+)\( (\S+) (\S+) 0 \)(?=\s*(?:NEW\b|;|\+))")
 
 
-def drop_short_end_stubs(source, target):
+# Half the width of each routing layer in a technology LEF, in DEF units
+def routing_half_widths(technology_lef, units):
+    half_widths = {}
+    for name, body in re.findall(r"^LAYER (\S+)\s*\n(.*?)^END \1", Path(technology_lef).read_text(), re.MULTILINE | re.DOTALL):
+        width = re.search(r"^\s*WIDTH ([0-9.]+) ;", body, re.MULTILINE)
+        if re.search(r"TYPE ROUTING", body) and width:
+            half_widths[name] = round(float(width.group(1)) * units / 2)
+    return half_widths
+
+
+def drop_short_end_stubs(source, target, technology_lef):
     """Write a copy of a DEF without wire end stubs that a reader would draw short.
 
     The router ends some wires with a stub of a few nanometres whose end has no extension, such
@@ -25,28 +35,53 @@ def drop_short_end_stubs(source, target):
     its width beyond 60990, but KLayout applies the zero extension to the whole path's end, so
     the GDS lost those few nanometres of metal at five flop pins of the transfer unit. Without
     the stub the wire ends at the previous point with its normal extension, which covers the
-    stub. Returns the copy's path, or the source when nothing was dropped.
+    stub. A stub that stands alone as a segment has no previous point, and without its end it
+    would be a single point, which the reader draws as nothing. It is written instead as a
+    rectangle at its first point, with that point's extension of half the width and none at the
+    end, the shape that the database holds. Returns the copy's path, or the source when nothing
+    was changed.
     """
     text = source.read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if units is None:
+        raise ValueError(f"{source} gives no distance units")
+    half_widths = routing_half_widths(technology_lef, int(units.group(1)))
     start = text.find("\nNETS ")
     end = text.find("\nEND NETS", start)
     if start < 0 or end < 0:
         return source
     dropped = 0
+    rewritten = 0
 
     def replace(match):
-        nonlocal dropped
+        nonlocal dropped, rewritten
         x0, y0, space, x1, y1 = match.groups()
         dx = 0 if x1 == "*" else abs(int(x1) - int(x0)) if x0 != "*" else None
         dy = 0 if y1 == "*" else abs(int(y1) - int(y0)) if y0 != "*" else None
         if dx is None or dy is None or dx + dy > STUB_LIMIT:
             return match.group(0)
+
+        # Draw a stand-alone stub as the rectangle that it stands for
+        alone = re.search(r"(?:NEW|ROUTED|FIXED|COVER) (\S+) $", match.string[max(0, match.start() - 40):match.start()])
+        if alone:
+            half = half_widths[alone.group(1)]
+            if dx:
+                step = int(x1) - int(x0)
+                left, right = (-half, step) if step > 0 else (step, half)
+                box = (left, -half, right, half)
+            else:
+                step = int(y1) - int(y0)
+                low, high = (-half, step) if step > 0 else (step, half)
+                box = (-half, low, half, high)
+            rewritten += 1
+            return f"( {x0} {y0} ) RECT ( {' '.join(str(value) for value in box)} )"
         dropped += 1
         return f"( {x0} {y0} )"
 
     nets = STUB.sub(replace, text[start:end])
-    print(f"gds: {dropped} wire end stubs of at most {STUB_LIMIT} DEF units without extension dropped")
-    if not dropped:
+    print(f"gds: {dropped} wire end stubs of at most {STUB_LIMIT} DEF units without extension dropped, "
+          f"{rewritten} stand-alone ones drawn as rectangles")
+    if not dropped and not rewritten:
         return source
     target.write_text(text[:start] + nets + text[end:])
     return target
@@ -81,7 +116,7 @@ def main():
     technology.load(str(technology_copy))
     layout = db.Layout()
     def_copy = output.with_name(f"{output.stem}_stream.def")
-    def_file = drop_short_end_stubs(Path(options.def_file), def_copy)
+    def_file = drop_short_end_stubs(Path(options.def_file), def_copy, options.lef[0])
     layout.read(str(def_file), technology.load_layout_options)
     if def_file == def_copy:
         def_copy.unlink()
