@@ -339,7 +339,8 @@ Timing corners and OCV
 Sign-off checks setup and hold at SS with 5% OCV, and hold also at FF (specification, section
 Sign-off budgets). Every mode constraint derates cells and nets by 0.95 early and 1.05 late. The
 partitions' constraints derate the macros' cell delays by 0.90 early and 1.10 late, because the
-macros have only a typical timing view, which every corner uses. The kit has one set of
+macros have only a typical timing view, which every corner uses, and the flat timing of both
+levels applies the same macro derates over the top's constraints. The kit has one set of
 extraction rules, so one SPEF file serves every corner. The conditions are those that
 ``flow/views/readme.py`` writes into the guide to the views.
 
@@ -352,15 +353,15 @@ FF     0.77 V, 0 °C              hold, both modes                          spec
 ====== ========================= ========================================= ===========================
 
 The timing of the top on the current floorplan is not yet measured, and this section will give
-it from the top's first sign-off run on it. The earlier figures are estimates, since every
+it from the top's first sign-off run on it. The partitions' figures hold in both modes, with
+the same hold slack in shift and setup met there by 3.39 ns. The earlier figures are estimates, since every
 level's paths meet the macros.
 
 ======================= ============ ============ ================================= ===========================
 level                   setup, SS    hold, FF     build                             run
 ======================= ============ ============ ================================= ===========================
-``bank_tile``           +10.7 ps     +1.1 ps      earlier build                     1225-bank_tile-route-b
-``bank_tile``, current  +10.0 ps     +4.5 ps      current tile, sign-off            1226-bank_tile-signoff-b
-``transfer_unit``       +1.4 ps      +0.2 ps      current outline, sign-off         1227-transfer_unit-signoff-h
+``bank_tile``           +13.0 ps     +1.8 ps      current tile, sign-off            1228-bank_tile-signoff-c
+``transfer_unit``       +0.9 ps      +3.9 ps      current outline, sign-off         1228-transfer_unit-signoff-i
 ``grid_memory``         -597.9 ps    -192.3 ps    earlier floorplan                 1225-grid_memory-signoff
 flat, func              -897.4 ps    -201.4 ps    earlier floorplan                 1225-grid_memory-signoff
 current floorplan, top  not yet      not yet      none                              none
