@@ -60,10 +60,12 @@ build/grid_memory/3_scan.odb: $(call hashes,build/grid_memory/3_place.odb $(GRID
 build/grid_memory/4_clock.odb: $(call hashes,build/grid_memory/3_scan.odb $(GRID_MEMORY_BACKEND) flow/grid_memory/clock.tcl $(GRID_MEMORY_VIEWS))
 	$(OPENROAD) flow/grid_memory/clock.tcl 2>&1 | tee build/grid_memory/4_clock.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
-# Global route and repair in one session, then hold repair in a second one
+# Global route, repair and a second full route in one session, then setup repair and hold
+# repair in a session each
 build/grid_memory/5_1_global.odb build/grid_memory/5_1_global.rpt &: $(call hashes,build/grid_memory/4_clock.odb $(GRID_MEMORY_BACKEND) \
-    flow/grid_memory/global_route.tcl flow/grid_memory/global_route_hold.tcl $(GRID_MEMORY_VIEWS))
+    flow/grid_memory/global_route.tcl flow/grid_memory/global_route_setup.tcl flow/grid_memory/global_route_hold.tcl $(GRID_MEMORY_VIEWS))
 	$(OPENROAD) flow/grid_memory/global_route.tcl 2>&1 | tee build/grid_memory/5_1_global.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
+	$(OPENROAD) flow/grid_memory/global_route_setup.tcl 2>&1 | tee build/grid_memory/5_1_global_setup.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 	$(OPENROAD) flow/grid_memory/global_route_hold.tcl 2>&1 | tee build/grid_memory/5_1_global_hold.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
 # The top's detailed route runs at 12 threads, the rest of the flow at four. Its script takes
@@ -71,12 +73,12 @@ build/grid_memory/5_1_global.odb build/grid_memory/5_1_global.rpt &: $(call hash
 # It starts only from a global route with no overflow and slack above the stage's floors.
 GRID_MEMORY_ROUTE_THREADS := 12
 
-build/grid_memory/5_route.odb: $(call hashes,build/grid_memory/5_1_global.odb build/grid_memory/5_1_global.rpt $(GRID_MEMORY_BACKEND) \
+build/grid_memory/5_route.odb build/grid_memory/5_route.rpt &: $(call hashes,build/grid_memory/5_1_global.odb build/grid_memory/5_1_global.rpt $(GRID_MEMORY_BACKEND) \
     flow/grid_memory/route.tcl)
 	openroad -threads $(GRID_MEMORY_ROUTE_THREADS) -no_splash -exit flow/grid_memory/route.tcl 2>&1 | tee build/grid_memory/5_route.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
 # The ECO's rounds route the changed nets in detail, at the route stage's thread count.
-build/grid_memory/5_eco.odb: $(call hashes,build/grid_memory/5_route.odb $(GRID_MEMORY_BACKEND) flow/grid_memory/eco.tcl $(GRID_MEMORY_VIEWS))
+build/grid_memory/5_eco.odb: $(call hashes,build/grid_memory/5_route.odb build/grid_memory/5_route.rpt $(GRID_MEMORY_BACKEND) flow/grid_memory/eco.tcl $(GRID_MEMORY_VIEWS))
 	openroad -threads $(GRID_MEMORY_ROUTE_THREADS) -no_splash -exit flow/grid_memory/eco.tcl 2>&1 | tee build/grid_memory/5_eco.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
 build/grid_memory/6_final.odb build/grid_memory/6_final.def build/grid_memory/6_final.v build/grid_memory/6_final.spef &: \

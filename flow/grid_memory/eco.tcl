@@ -141,6 +141,13 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer
 set_global_routing_layer_adjustment M6 $m6_adjustment
 set_global_routing_layer_adjustment M7 $m7_adjustment
 
+# Violations that the detailed route left
+set channel [open $build_dir/5_route.rpt]
+set text [read $channel]
+close $channel
+require {[regexp -line {^violations ([0-9]+)$} $text -> route_violations]} "no violation count in $build_dir/5_route.rpt"
+step "grid_memory: $route_violations routing violations left by the detailed route"
+
 # Save the layout as it stands, then time it extracted
 # Extraction drops the router's patches, so each database is written before it.
 write_db $build_dir/5_eco.odb
@@ -150,6 +157,7 @@ report_corner_slack 5_route
 
 # Repair setup at the slow corner and hold at the fast corner, then route the changed nets
 # Early port registers move to a leaf near the mean first, in the same round.
+set routed 0
 for {set round 1} {$round <= $rounds} {incr round} {
   set nets_before [net_signatures]
   set cells_before [placed_cells]
@@ -172,10 +180,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
   restore_partition_m6_obstructions
   global_connect
   detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  set routed 1
   step "grid_memory: [detailed_route_num_drvs] routing violations"
   write_db $build_dir/5_eco.odb
   extract_corners $build_dir/5_eco.spef {SS TT FF}
   report_corner_slack 5_eco_$round
+}
+
+# Repair the violations that the detailed route left, where no round has routed
+if {$rounds > 0 && !$routed && $route_violations > 0} {
+  step "grid_memory: detailed route of the remaining violations"
+  detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  step "grid_memory: [detailed_route_num_drvs] routing violations"
+  write_db $build_dir/5_eco.odb
+  extract_corners $build_dir/5_eco.spef {SS TT FF}
+  report_corner_slack 5_eco_route
 }
 
 # Report the saved layout

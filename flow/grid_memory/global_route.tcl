@@ -115,23 +115,37 @@ require {$congested <= $overflow_ceiling} "global route leaves $congested conges
 # Repair slew, capacitance and the worst setup paths on the balanced route's parasitics
 # Setup repair works on the worst endpoint only, since a repair of all 453 failing endpoints
 # ran for 20 minutes without finishing its first pass.
-# Each change is routed in an incremental route, which keeps every other net's route as the
-# repair saw it. Routed again from the start, the repaired design's nets took new detours, and
-# on the same tree setup came out at -7.5 ps against -2.3 ps routed incrementally.
 step "grid_memory: electrical repair"
 global_route -start_incremental
 repair_design
 step "grid_memory: setup repair"
 repair_timing -setup -setup_margin 10 -repair_tns 0
 detailed_placement -max_displacement {150 60}
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_corner_slack 5_global_repaired_once
+
+# Route the repaired design again from the start
+# The incremental route keeps every other net's route and sends the repaired nets round them.
+# Some took long detours beside the crowded channels, and a flop then drove 40 fF at 509 ps
+# of slew (-193.1 ps against +10.9 ps on the repair's own estimate, run
+# 1229-grid_memory-gr-trials). Routed again from the start the detours spread (-139.2 ps), and
+# the repair in the next session closes the rest on these routes.
+estimate_parasitics -placement
+step "grid_memory: global route of the repaired design"
+file delete $build_dir/5_1_congestion.rpt
+global_route -resistance_aware -allow_congestion -congestion_iterations 30 -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack 5_global_rerouted
+set congested [congestion_count $build_dir/5_1_congestion.rpt]
+step "grid_memory: $congested congested edges after the global route of the repaired design"
+require {$congested <= $overflow_ceiling} "global route leaves $congested congested edges, more than $overflow_ceiling, see $build_dir/5_1_congestion.rpt"
 global_connect
 check_placement
 
-# Report and save
-# Hold repair follows in a session of its own, in global_route_hold.tcl.
-estimate_parasitics -global_routing
-report_corner_slack 5_global_setup
+# Save
+# The second setup repair follows in global_route_setup.tcl, and hold repair in
+# global_route_hold.tcl, each in a session of its own.
 restore_partition_m6_obstructions
-write_db $build_dir/5_1_global_setup.odb
-step "grid_memory: wrote $build_dir/5_1_global_setup.odb"
+write_db $build_dir/5_1_global_routed.odb
+step "grid_memory: wrote $build_dir/5_1_global_routed.odb"

@@ -34,20 +34,28 @@ require {$overflow <= $overflow_ceiling} "global route leaves $overflow congeste
 require {$setup >= $setup_floor} "setup $setup ps at global route is below $setup_floor ps"
 require {$hold >= $hold_floor} "hold $hold ps at global route is below $hold_floor ps"
 
-# Route on M2 to M7
+# Route on M2 to M7 for twelve iterations
 # The router writes its violations every fourth iteration as well, so that a long run's
-# remaining violations can be mapped while it runs.
+# remaining violations can be mapped while it runs. Twelve iterations take about 2.5 hours at
+# twelve threads and leave about 1,400 violations (run 1228-grid_memory-route-d). The stage
+# then saves the layout, and the ECO's detailed route carries on from it, so that a session
+# never loses a routed layout. A detailed route on a routed layout first routes only the nets
+# without wires, then repairs the violations that remain.
 step "grid_memory: detailed route"
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 detailed_route -output_drc $build_dir/5_route_drc.rpt -output_maze $build_dir/5_route_maze.log \
-  -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
+  -drc_report_iter_step 4 -droute_end_iter 11 -verbose 1
 
 # Check antennas (the kit's technology LEF has no antenna rules)
 check_antennas -report_file $build_dir/5_route_antennas.rpt
 
-# Count the remaining violations
+# Count and write the remaining violations
 set violations [detailed_route_num_drvs]
 step "grid_memory: $violations routing violations"
+set channel [open $build_dir/5_route.rpt w]
+puts $channel "# Detailed route of grid_memory: violations left for the ECO's route"
+puts $channel "violations $violations"
+close $channel
 
 # Report and save
 report_design_area
