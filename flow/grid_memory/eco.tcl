@@ -9,8 +9,9 @@ source flow/grid_memory/setup.tcl
 source flow/grid_memory/backend.tcl
 
 # Rounds of repair at most, each with its own detailed route of the changed nets
-# ECO_ROUNDS sets another count, and 0 only extracts and reports the routed layout.
-set rounds 2
+# ECO_ROUNDS sets another count, and 0 only extracts and reports the routed layout. Each
+# round's detailed route takes one to two hours here, so the default is one round.
+set rounds 1
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
@@ -126,6 +127,53 @@ proc rehang_early_port_registers {port corner tolerance} {
   return $moved
 }
 
+# Later iterations of the detailed router's own schedule, from the thirteenth on
+# Each row is size, offset, maze iterations, route shape cost, marker cost, fixed shape cost,
+# marker decay, ripup mode (0 violations, 1 all, 2 near violations) and guide following, as
+# the router takes them. The route stage ran the first twelve.
+set late_iterations {
+  {7 -2 8 16 32 24 0.95 0 0} {7 -3 8 16 32 24 0.95 0 0} {7 -4 8 16 32 24 0.95 0 0}
+  {7 -5 8 16 32 32 0.95 0 0} {7 -6 8 16 32 32 0.95 0 0} {7 -3 8 8 32 32 0.95 1 0}
+  {7 0 8 32 32 32 0.95 0 0} {7 -1 8 32 32 32 0.95 0 0} {7 -2 8 32 32 80 0.95 0 0}
+  {7 -3 8 32 32 80 0.95 0 0} {7 -4 8 32 32 80 0.95 0 0} {7 -5 8 8 32 80 0.95 2 0}
+  {7 -6 8 32 32 80 0.95 0 0} {5 -2 8 8 32 80 0.95 1 0} {7 0 8 64 64 80 0.95 0 0}
+  {7 -1 8 64 64 80 0.95 0 0} {7 -2 8 64 64 80 0.95 0 0} {7 -3 8 64 64 80 0.95 0 0}
+  {7 -4 8 8 32 400 0.95 2 0} {7 -5 8 64 64 400 0.95 0 0} {7 -6 8 64 64 400 0.95 0 0}
+  {3 -1 8 8 32 400 0.95 1 0} {7 0 8 128 128 400 0.95 0 0} {7 -1 8 128 128 400 0.95 0 0}
+  {7 -2 8 128 128 400 0.95 0 0} {7 -3 8 8 32 400 0.95 2 0} {7 -4 8 128 128 400 0.95 0 0}
+  {7 -5 8 128 128 400 0.95 0 0} {7 -6 8 128 128 800 0.99 0 0} {3 -2 8 8 32 800 0.99 1 0}
+  {7 0 16 128 128 800 0.99 0 0} {7 -1 16 128 128 800 0.99 0 0} {7 -2 16 8 32 800 0.99 2 0}
+  {7 -3 16 128 128 800 0.99 0 0} {7 -4 16 128 128 800 0.99 0 0} {7 -5 16 128 128 800 0.99 0 0}
+  {7 -6 16 128 128 800 0.99 0 0} {3 0 8 8 32 800 0.99 1 0} {7 0 32 256 256 800 0.999 0 0}
+  {7 -1 32 8 32 800 0.999 2 0} {7 -2 32 256 256 800 0.999 0 0} {7 -3 32 256 256 800 0.999 0 0}
+  {7 -4 32 256 256 800 0.999 0 0} {7 -5 32 256 256 800 0.999 0 0} {7 -6 32 256 256 800 0.999 0 0}
+}
+
+# Route the nets without wires once, then carry the router's schedule on
+# A plain detailed route on this routed layout spends its first three iterations, about half
+# an hour each, in workers that route only the nets without wires. One such iteration routes
+# them all, since the first iteration visits every worker. The later iterations visit only
+# workers with violations and stop once none remain.
+proc route_carrying_on {drc_report} {
+  global late_iterations
+  detailed_route -output_drc $drc_report -single_step_dr -verbose 1
+  step "grid_memory: routing the nets without wires"
+  drt::step_dr 7 0 3 8 0 8 0.95 3 1
+  set iteration 0
+  foreach arguments $late_iterations {
+    # Count the violations, where the router gives a count between steps
+    if {![catch {detailed_route_num_drvs} violations]} {
+      step "grid_memory: $violations routing violations after step $iteration"
+      if {$violations == 0} {
+        break
+      }
+    }
+    drt::step_dr {*}$arguments
+    incr iteration
+  }
+  drt::step_end
+}
+
 # Read the routed layout at the slow, typical and fast corners
 step "grid_memory: reading the routed layout"
 read_top_corners {SS TT FF}
@@ -171,7 +219,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   step "grid_memory: repair round $round"
   lift_partition_m6_obstructions
   global_route -start_incremental
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  # Size, swap and clone only
+  # On the routed top the buffer moves crashed the repair (signal 11), in the global router's
+  # pin lookup or, with the incremental route started, in a deep recursion.
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_buffer_removal
   repair_timing -hold -hold_margin 5
   set changed [legalize_changed_cells $cells_before]
   set unrouted [unroute_changed_nets $nets_before]
@@ -179,7 +230,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental -allow_congestion
   restore_partition_m6_obstructions
   global_connect
-  detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  route_carrying_on $build_dir/5_eco_drc.rpt
   set routed 1
   step "grid_memory: [detailed_route_num_drvs] routing violations"
   write_db $build_dir/5_eco.odb
@@ -190,7 +241,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 # Repair the violations that the detailed route left, where no round has routed
 if {$rounds > 0 && !$routed && $route_violations > 0} {
   step "grid_memory: detailed route of the remaining violations"
-  detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  route_carrying_on $build_dir/5_eco_drc.rpt
   step "grid_memory: [detailed_route_num_drvs] routing violations"
   write_db $build_dir/5_eco.odb
   extract_corners $build_dir/5_eco.spef {SS TT FF}
