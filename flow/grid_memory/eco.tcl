@@ -127,51 +127,20 @@ proc rehang_early_port_registers {port corner tolerance} {
   return $moved
 }
 
-# Later iterations of the detailed router's own schedule, from the thirteenth on
-# Each row is size, offset, maze iterations, route shape cost, marker cost, fixed shape cost,
-# marker decay, ripup mode (0 violations, 1 all, 2 near violations) and guide following, as
-# the router takes them. The route stage ran the first twelve.
-set late_iterations {
-  {7 -2 8 16 32 24 0.95 0 0} {7 -3 8 16 32 24 0.95 0 0} {7 -4 8 16 32 24 0.95 0 0}
-  {7 -5 8 16 32 32 0.95 0 0} {7 -6 8 16 32 32 0.95 0 0} {7 -3 8 8 32 32 0.95 1 0}
-  {7 0 8 32 32 32 0.95 0 0} {7 -1 8 32 32 32 0.95 0 0} {7 -2 8 32 32 80 0.95 0 0}
-  {7 -3 8 32 32 80 0.95 0 0} {7 -4 8 32 32 80 0.95 0 0} {7 -5 8 8 32 80 0.95 2 0}
-  {7 -6 8 32 32 80 0.95 0 0} {5 -2 8 8 32 80 0.95 1 0} {7 0 8 64 64 80 0.95 0 0}
-  {7 -1 8 64 64 80 0.95 0 0} {7 -2 8 64 64 80 0.95 0 0} {7 -3 8 64 64 80 0.95 0 0}
-  {7 -4 8 8 32 400 0.95 2 0} {7 -5 8 64 64 400 0.95 0 0} {7 -6 8 64 64 400 0.95 0 0}
-  {3 -1 8 8 32 400 0.95 1 0} {7 0 8 128 128 400 0.95 0 0} {7 -1 8 128 128 400 0.95 0 0}
-  {7 -2 8 128 128 400 0.95 0 0} {7 -3 8 8 32 400 0.95 2 0} {7 -4 8 128 128 400 0.95 0 0}
-  {7 -5 8 128 128 400 0.95 0 0} {7 -6 8 128 128 800 0.99 0 0} {3 -2 8 8 32 800 0.99 1 0}
-  {7 0 16 128 128 800 0.99 0 0} {7 -1 16 128 128 800 0.99 0 0} {7 -2 16 8 32 800 0.99 2 0}
-  {7 -3 16 128 128 800 0.99 0 0} {7 -4 16 128 128 800 0.99 0 0} {7 -5 16 128 128 800 0.99 0 0}
-  {7 -6 16 128 128 800 0.99 0 0} {3 0 8 8 32 800 0.99 1 0} {7 0 32 256 256 800 0.999 0 0}
-  {7 -1 32 8 32 800 0.999 2 0} {7 -2 32 256 256 800 0.999 0 0} {7 -3 32 256 256 800 0.999 0 0}
-  {7 -4 32 256 256 800 0.999 0 0} {7 -5 32 256 256 800 0.999 0 0} {7 -6 32 256 256 800 0.999 0 0}
+# Last iteration of the ECO's detailed route
+# A detailed route on this routed layout spends its first three iterations, over half an hour
+# the first, routing only the nets without wires, and then repairs the violations.
+# ECO_ROUTE_END_ITER sets a lower last iteration where a session must end sooner.
+set route_end_iteration 64
+if {[info exists ::env(ECO_ROUTE_END_ITER)]} {
+  set route_end_iteration $::env(ECO_ROUTE_END_ITER)
 }
 
-# Route the nets without wires once, then carry the router's schedule on
-# A plain detailed route on this routed layout spends its first three iterations, about half
-# an hour each, in workers that route only the nets without wires. One such iteration routes
-# them all, since the first iteration visits every worker. The later iterations visit only
-# workers with violations and stop once none remain.
+# Route the changed nets and repair the violations
 proc route_carrying_on {drc_report} {
-  global late_iterations
-  detailed_route -output_drc $drc_report -single_step_dr -verbose 1
-  step "grid_memory: routing the nets without wires"
-  drt::step_dr 7 0 3 8 0 8 0.95 3 1
-  set iteration 0
-  foreach arguments $late_iterations {
-    # Count the violations, where the router gives a count between steps
-    if {![catch {detailed_route_num_drvs} violations]} {
-      step "grid_memory: $violations routing violations after step $iteration"
-      if {$violations == 0} {
-        break
-      }
-    }
-    drt::step_dr {*}$arguments
-    incr iteration
-  }
-  drt::step_end
+  global route_end_iteration
+  detailed_route -output_drc $drc_report -drc_report_iter_step 4 \
+    -droute_end_iter $route_end_iteration -verbose 1
 }
 
 # Read the routed layout at the slow, typical and fast corners
