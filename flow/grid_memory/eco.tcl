@@ -143,6 +143,19 @@ proc route_carrying_on {drc_report} {
     -droute_end_iter $route_end_iteration -verbose 1
 }
 
+# Save the layout and extract it in a session of its own, then read the extraction
+# Extraction drops the router's patches from the session's layout, and a detailed route after
+# it counted over half a million violations on the routed top.
+proc save_and_extract {stage} {
+  global build_dir
+  write_db $build_dir/5_eco.odb
+  set ::env(EXTRACT_DB) $build_dir/5_eco.odb
+  set ::env(EXTRACT_SPEF) $build_dir/5_eco.spef
+  exec >@stdout 2>@stderr openroad -no_splash -exit flow/grid_memory/extract.tcl
+  read_spef_corners $build_dir/5_eco.spef {SS TT FF}
+  report_corner_slack $stage
+}
+
 # Read the routed layout at the slow, typical and fast corners
 step "grid_memory: reading the routed layout"
 read_top_corners {SS TT FF}
@@ -167,10 +180,8 @@ step "grid_memory: $route_violations routing violations left by the detailed rou
 
 # Save the layout as it stands, then time it extracted
 # Extraction drops the router's patches, so each database is written before it.
-write_db $build_dir/5_eco.odb
 step "grid_memory: extraction"
-extract_corners $build_dir/5_eco.spef {SS TT FF}
-report_corner_slack 5_route
+save_and_extract 5_route
 
 # Repair setup at the slow corner and hold at the fast corner, then route the changed nets
 # Early port registers move to a leaf near the mean first, in the same round.
@@ -202,9 +213,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   route_carrying_on $build_dir/5_eco_drc.rpt
   set routed 1
   step "grid_memory: [detailed_route_num_drvs] routing violations"
-  write_db $build_dir/5_eco.odb
-  extract_corners $build_dir/5_eco.spef {SS TT FF}
-  report_corner_slack 5_eco_$round
+  save_and_extract 5_eco_$round
 }
 
 # Repair the violations that the detailed route left, where no round has routed
@@ -212,9 +221,7 @@ if {$rounds > 0 && !$routed && $route_violations > 0} {
   step "grid_memory: detailed route of the remaining violations"
   route_carrying_on $build_dir/5_eco_drc.rpt
   step "grid_memory: [detailed_route_num_drvs] routing violations"
-  write_db $build_dir/5_eco.odb
-  extract_corners $build_dir/5_eco.spef {SS TT FF}
-  report_corner_slack 5_eco_route
+  save_and_extract 5_eco_route
 }
 
 # Report the saved layout
