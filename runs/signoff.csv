@@ -17,19 +17,19 @@ bank_tile,wire_length_um,279583
 grid_memory,bench_remote_read_cycles,8
 grid_memory,bench_remote_read_spread_cycles,0
 grid_memory,bench_sweep_cycles,828
-grid_memory,cell_area_um2,3573.85
-grid_memory,core_area_um2,97849.4
-grid_memory,die_area_um2,98286.6
-grid_memory,excepted_endpoints,540
-grid_memory,exceptions,18
-grid_memory,hold_slack_ns,-0.192286
-grid_memory,max_delays_ns,0.8889
+grid_memory,cell_area_um2,3190.88
+grid_memory,core_area_um2,96033.1
+grid_memory,die_area_um2,96424.4
+grid_memory,excepted_endpoints,834
+grid_memory,exceptions,21
+grid_memory,hold_slack_ns,-0.002871
+grid_memory,max_delays_ns,1.1889
 grid_memory,period_ns,0.8889
-grid_memory,power_mw,132.812
-grid_memory,setup_slack_ns,-0.597877
-grid_memory,synth_cells,14224
-grid_memory,timed_endpoints,22638
-grid_memory,wire_length_um,558497
+grid_memory,power_mw,132.41
+grid_memory,setup_slack_ns,-0.163202
+grid_memory,synth_cells,14256
+grid_memory,timed_endpoints,22377
+grid_memory,wire_length_um,367024
 transfer_unit,bench_remote_read_cycles,8
 transfer_unit,bench_remote_read_spread_cycles,0
 transfer_unit,bench_sweep_cycles,828

@@ -50,6 +50,16 @@ to = ["reset_block.core_reset_synchronizer.first_stage_reg"]
 modes = ["func"]
 reason = "core_rst_n is asynchronous at the pin and reaches only the two-flop core reset synchroniser"
 
+# Chain inputs into the partitions in functional mode
+# The partitions are timed by their views here, so the checker cannot see that scan_enable
+# holds each partition's first scan multiplexer on its functional input.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["tile[*].bank.scan_in", "transfer.scan_in"]
+modes = ["func"]
+reason = "in functional mode scan_enable is 0, so a partition's chain input reaches only the deselected input of its first scan multiplexer; shift mode times the chains"
+
 # Core reset state into the fabric clock
 # Synthesis names the second core reset stage after the crossing's port that it drives.
 [[crossing]]
