@@ -4,9 +4,10 @@ Grid memory integration notes
 
 ``grid_memory`` is the banked grid store and crossbar of a multigrid Poisson solver in ASAP7,
 with a 1.125 GHz core clock. This guide is for you if you place it on a chip as one hardened
-block. The block is not signed off. It is being built again on a new floorplan, with the
-transfer unit as a strip along the south side, and the top has no routed layout on that
-floorplan yet. Where a figure is not yet measured on the current floorplan, the tables say so.
+block. The block is not signed off. It is built on a new floorplan, with the transfer unit as
+a strip along the south side, and the top's detailed route on that floorplan was stopped with
+13,125 violations (run 1229-grid_memory-eco). Where a figure is not yet measured on the
+current floorplan, the tables say so.
 Where only the earlier floorplan gives a figure, with the transfer unit as a vertical strip down
 the middle of the die, the table marks it and names the run that gave it (Runs, section
 Records). A figure that rests on the SRAM or register file models, whose timing views are
@@ -405,26 +406,27 @@ Each item below stands open at this revision. The sign-off items are in ``signof
 ================================= ===================================================================
 item                              state
 ================================= ===================================================================
-top routing                       no routed layout on the current floorplan. Built from the
-                                  floorplan with both partitions' final views, the global route
-                                  has no overflow and meets hold, but misses setup by 212.8 ps
-                                  on one core reset path to the crossbar (run
-                                  1227-grid_memory-rebuild-b). Placed with the first placement
-                                  stopped at 20% overflow, the column channel's cells were packed
-                                  again and the first route overflowed (run
-                                  1228-grid_memory-rebuild-c). A trial's first detailed-route
-                                  iteration left 24,596 violations, most in the row channel over
-                                  the transfer unit and at the crossbar's centre (run
-                                  1227-grid_memory-route-trial-t).
-top figures                       timing, flat timing, clocks, insertion delay, skew, scan chain
-                                  lengths, electrical, power, IR drop, DRC, LVS, the pin order and
-                                  the views are not yet measured or written on the current floorplan.
+top routing                       the global route has no overflow and meets setup by 10.0 ps
+                                  and hold by 5.0 ps (run 1229-grid_memory-route-e). The route
+                                  stage's twelve detailed-route iterations left 2,210
+                                  violations, most in the column channel beside the crossbar's
+                                  centre, and the ECO's one iteration after its timing repair
+                                  left 13,125 (run 1229-grid_memory-eco). The router's later
+                                  iterations were not run.
+top figures                       measured on the stopped route (run 1229-grid_memory-signoff):
+                                  setup -163.2 ps at SS, hold -2.9 ps at FF, 948 pins over the
+                                  slew limit, 91 shorts, 26 DRC rules failing, IR drop 3.56%.
+                                  Clock slew (34.2 ps at TT) and port register skew (31.2 ps at
+                                  SS) pass. Flat timing misses func setup by 163.2 ps and hold by
+                                  11.3 ps (run 1229-flat-timing). The pin order and the views
+                                  are not yet written on the current floorplan.
 bank tile                         signed off: the final layout passes every applicable check
                                   of the sign-off command (run 1227-bank_tile-signoff-b).
 transfer unit                     signed off: the final layout passes every applicable check
                                   of the sign-off command (run 1227-transfer_unit-signoff-h).
-top mutants                       the check passes (run 1227-grid_memory-mutants), with five
-                                  surviving mutants that need better tests.
+top mutants                       the check passes (run 1229-grid_memory-signoff), with five
+                                  surviving mutants. Mutant 23 changes no top port, and the bank
+                                  tile's own bench catches it (run 1229-bank_tile-mutant-23).
 macro models                      typical timing views only and power from the specification, so
                                   every timing, power and IR figure stays an estimate.
 ================================= ===================================================================
