@@ -39,6 +39,76 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Keep the top's wires off M3 and M5 under the M7 straps
+# Each strap's via stacks reach the M2 rails at every row, with a pad of the strap's width on
+# M3 and M5 every 0.54 um. The pads lie inside the 0.57 um global cells and cross no cell edge,
+# so the global router counted the tracks under a strap as free, and the detailed router left
+# signal wires on them shorted to the pads (run 1229-grid_memory-rebuild-h). An obstruction
+# over each strap's run of stacks, widened to close the gap of its pair, keeps both routers
+# off those tracks.
+proc block_strap_stack_tracks {nets strap_layer rail_layer layers gap} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set reach [ord::microns_to_dbu 1.2]
+  set pad [ord::microns_to_dbu 0.1]
+  set widen [ord::microns_to_dbu [expr {$gap / 2.0}]]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    require {$net ne "NULL"} "no supply net $name"
+
+    # Collect the net's vertical straps and its rails
+    set straps {}
+    set rails {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq $strap_layer && [$box getDY] > [$box getDX]} {
+          lappend straps [list [$box xMin] [$box xMax]]
+        } elseif {$layer eq $rail_layer} {
+          lappend rails [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    require {[llength $straps] > 0 && [llength $rails] > 0} "$name has no $strap_layer straps or no $rail_layer rails"
+
+    # Block each strap's runs of crossing rails, where its stacks stand
+    foreach strap $straps {
+      lassign $strap x0 x1
+      set crossings {}
+      foreach rail $rails {
+        lassign $rail rx0 rx1 ry0 ry1
+        if {$rx0 <= $x0 && $rx1 >= $x1} {
+          lappend crossings [list $ry0 $ry1]
+        }
+      }
+      set runs {}
+      foreach crossing [lsort -integer -index 0 $crossings] {
+        lassign $crossing ry0 ry1
+        if {[llength $runs] > 0 && $ry0 - [lindex $runs end 1] <= $reach} {
+          lset runs end 1 [expr {max([lindex $runs end 1], $ry1)}]
+        } else {
+          lappend runs [list $ry0 $ry1]
+        }
+      }
+      foreach run $runs {
+        lassign $run y0 y1
+        foreach layer $layers {
+          odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$x0 - $widen}] [expr {$y0 - $pad}] [expr {$x1 + $widen}] [expr {$y1 + $pad}]
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+set blocked [block_strap_stack_tracks {VDD VSS} M7 M2 {M3 M5} 0.156]
+require {$blocked > 0} "no strap stacks found to block"
+step "grid_memory: $blocked obstructions over the straps' stacks on M3 and M5"
+
 # Check the partitions' own M6 tracks for obstructions, and lift them while routing
 check_partition_m6_obstructions
 lift_partition_m6_obstructions
