@@ -157,6 +157,23 @@ proc time_scene {mode corner} {
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1
   sta::redirect_file_end
 
+  # Measure the synchroniser bound
+  # Each mode bounds the inputs of the three synchronisers of the reset and transfer handshakes
+  # to 300 ps. Setup below includes those paths, and their worst slack is given on its own.
+  set bounded [get_pins -quiet {reset_block.core_state_synchronizer.first_stage_reg*/D \
+    ahb_crossing.request_synchronizer.first_stage_reg*/D ahb_slave.acknowledge_synchronizer.first_stage_reg*/D}]
+  if {[llength $bounded] != 3} {
+    error "found [llength $bounded] synchroniser inputs, expected 3"
+  }
+  set bound_paths [find_timing_paths -to $bounded -path_delay max -sort_by_slack -group_path_count 3]
+  if {[llength $bound_paths] == 0} {
+    set bound_slack none
+    puts "flat_timing: $mode $corner: no timed path reaches a synchroniser input, so the bound is not timed"
+  } else {
+    set bound_slack [format %.1f [get_property [lindex $bound_paths 0] slack]]
+    puts "flat_timing: $mode $corner: worst slack on the 300 ps synchroniser bound $bound_slack ps"
+  }
+
   # Measure setup and hold
   set figures {}
   foreach {check side} {setup max hold min} {
@@ -188,6 +205,7 @@ proc time_scene {mode corner} {
   if {$missing > 0} {
     error "$missing drivers other than tie cells have loads without parasitics, listed in $report"
   }
+  lappend figures $bound_slack
   puts "flat_timing: result $mode $corner [join $figures { }]"
 }
 
@@ -284,17 +302,17 @@ foreach mode $modes {
 }
 
 # Print the table and judge every slack
-puts [format "  %-6s %-6s %14s %14s %14s %14s  %s" mode corner "setup WNS ps" "setup TNS ps" "hold WNS ps" "hold TNS ps" result]
+puts [format "  %-6s %-6s %14s %14s %14s %14s %14s  %s" mode corner "setup WNS ps" "setup TNS ps" "hold WNS ps" "hold TNS ps" "bound ps" result]
 dict for {scene figures} $results {
-  lassign $figures setup_worst setup_total hold_worst hold_total
+  lassign $figures setup_worst setup_total hold_worst hold_total bound_slack
   set result PASS
-  foreach value [list $setup_worst $hold_worst] {
-    if {$value ne "INF" && $value < 0} {
+  foreach value [list $setup_worst $hold_worst $bound_slack] {
+    if {$value eq "none" || ($value ne "INF" && $value < 0)} {
       set result FAIL
       set failed 1
     }
   }
-  puts [format "  %-6s %-6s %14s %14s %14s %14s  %s" {*}$scene $setup_worst $setup_total $hold_worst $hold_total $result]
+  puts [format "  %-6s %-6s %14s %14s %14s %14s %14s  %s" {*}$scene $setup_worst $setup_total $hold_worst $hold_total $bound_slack $result]
 }
 if {$source eq "placed"} {
   puts "flat_timing: figures from placed netlists with estimated parasitics and ideal clocks"
