@@ -321,8 +321,10 @@ scan path check (Scan path check, section Results) on the earlier floorplan's to
 build of the tile and the earlier outline of the transfer unit. The chain lengths on the current
 floorplan are not yet measured, and this section will give them from its final layouts. In run
 1225-own-scripts the scan flush returned its pattern through all 144 chains of the earlier
-floorplan's layout. On that layout the flat shift timing met setup at SS by +201.6 ps and missed
-hold by 146.4 ps at SS and 201.4 ps at FF (run 1225-grid_memory-signoff, estimates).
+floorplan's layout. On the current floorplan's last finished top layout (``48aa745``), whose
+detailed route was stopped with violations, the flat shift timing meets setup at SS by 40.7 ps
+and misses hold at FF by 11.3 ps, on the same paths as in the functional mode (run
+1229-flat-timing, estimates).
 
 Test modes
 ==========
@@ -360,20 +362,22 @@ TT     0.70 V, 25 °C             clock slew, limit 60 ps                   Grid
 FF     0.77 V, 0 °C              hold, both modes                          specification
 ====== ========================= ========================================= ===========================
 
-The timing of the top on the current floorplan is not yet measured, and this section will give
-it from the top's first sign-off run on it. The partitions' figures hold in both modes, with
-the same hold slack in shift and setup met there by 3.39 ns. The earlier figures are estimates, since every
-level's paths meet the macros.
+The top's figures come from its last finished layout on the current floorplan (``48aa745``),
+whose detailed route was stopped with 13,125 violations, so the top is not signed off. The
+partitions' figures hold in both modes, with the same hold slack in shift and setup met there
+by 3.39 ns. The top's hold figure is its worst over both modes, since the sign-off's record of
+that run keeps no hold figure for each mode. Every figure is an estimate, since every level's
+paths meet the macros.
 
 ======================= ============ ============ ================================= ===========================
 level                   setup, SS    hold, FF     build                             run
 ======================= ============ ============ ================================= ===========================
 ``bank_tile``           +13.0 ps     +1.8 ps      current tile, sign-off            1228-bank_tile-signoff-c
 ``transfer_unit``       +0.9 ps      +3.9 ps      current outline, sign-off         1228-transfer_unit-signoff-i
-``grid_memory``         -597.9 ps    -192.3 ps    earlier floorplan                 1225-grid_memory-signoff
-flat, func              -897.4 ps    -201.4 ps    earlier floorplan                 1225-grid_memory-signoff
-current floorplan, top  not yet      not yet      none                              none
-                        measured     measured
+``grid_memory``, func   -163.2 ps    -2.9 ps      last finished layout, sign-off    1229-grid_memory-signoff
+``grid_memory``, shift  +40.7 ps     -2.9 ps      last finished layout, sign-off    1229-grid_memory-signoff
+flat, func              -163.2 ps    -11.3 ps     last finished layout              1229-flat-timing
+flat, shift             +40.7 ps     -11.3 ps     last finished layout              1229-flat-timing
 ======================= ============ ============ ================================= ===========================
 
 Views
