@@ -32,13 +32,10 @@ YOSYS := yosys -q
 # -39.3 ps extracted).
 transfer_unit_ECO_PASSES := 2
 
-# Further inputs of each partition's final stage
-# The transfer unit's final stage swaps the last hold misses to RVT on the ECO's extraction.
-bank_tile_FINAL_INPUTS :=
-transfer_unit_FINAL_INPUTS := build/transfer_unit/5_eco.spef
-
 # The ECO writes its extraction beside its layout
-build/transfer_unit/5_eco.spef: build/transfer_unit/5_eco.odb ;
+# The final stage reads the constraints with it, and the transfer unit's final stage swaps the
+# last hold misses to RVT on it.
+build/%/5_eco.spef: build/%/5_eco.odb ;
 
 # RTL of each level, packages first
 bank_tile_RTL ?= rtl/grid_memory_pkg.sv rtl/bank_tile_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv \
@@ -126,7 +123,7 @@ build/$(1)/5_eco.odb: $$(call hashes,build/$(1)/$(if $(filter 2,$($(1)_ECO_PASSE
 	ECO_INPUT=$(if $(filter 2,$($(1)_ECO_PASSES)),5_eco_1,5_route) openroad -threads $$($(1)_ROUTE_THREADS) -no_splash -exit flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/5_eco.log | grep --line-buffered -E $$(STAGE_GREP)
 
 build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: \
-    $$(call hashes,build/$(1)/5_eco.odb $$($(1)_FINAL_INPUTS) $$(call BACKEND_SETUP,$(1)) \
+    $$(call hashes,build/$(1)/5_eco.odb build/$(1)/5_eco.spef $$(call BACKEND_SETUP,$(1)) \
     flow/$(1)/final.tcl flow/partition/final.tcl constraints/$(1).flow.sdc)
 	$$(OPENROAD) flow/$(1)/final.tcl 2>&1 | tee build/$(1)/6_final.log | grep --line-buffered -E $$(STAGE_GREP)
 

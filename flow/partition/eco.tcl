@@ -185,23 +185,36 @@ step "$design: reading the routed layout $build_dir/$eco_input.odb"
 read_kit_corners {SS TT FF} $macros
 read_stage_db $build_dir/$eco_input.odb
 set ::clock_tree_built 1
-read_sdc_strict constraints/$design.flow.sdc
-release_test_setup $test_inputs
-set_propagated_clock [all_clocks]
 set_kit_rc
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 set_global_routing_layer_adjustment M2 $m2_adjustment
-# Time a second pass's new nets with estimated wires
+
+# Read the input layout's parasitics
 # The first pass's repair timed its new nets without wires. On the transfer unit, the second
 # pass's hold buffers then met setup by 5.0 ps on that estimate and missed it by 102.9 ps once
 # routed. With placement estimates as the source, the repair estimates each net that it
 # changes, and the extraction stands for the rest.
-if {$eco_input ne "5_route"} {
-  estimate_parasitics -placement
+proc read_input_parasitics {} {
+  global eco_input build_dir
+  if {$eco_input ne "5_route"} {
+    estimate_parasitics -placement
+  }
+  read_spef_corners $build_dir/$eco_input.spef {SS TT FF}
 }
-read_spef_corners $build_dir/$eco_input.spef {SS TT FF}
+
+# Read the constraints between two reads of the extraction
+# The port budgets count from the register nearest the mean clock arrival, chosen when the
+# constraints are read. Chosen before the extraction, that register was clocked 5.1 ps earlier
+# than sign-off's choice on the transfer unit, so the repair timed every input 5.1 ps early and
+# every output 5.1 ps late. The extraction is read again for the port loads that the
+# constraints set after it.
+read_input_parasitics
+read_sdc_strict constraints/$design.flow.sdc
+release_test_setup $test_inputs
+set_propagated_clock [all_clocks]
+read_input_parasitics
 report_corner_slack $eco_input
 
 # Make the partition's swaps on the routed clock tree in the last pass
@@ -212,10 +225,7 @@ if {$eco_output eq "5_eco" && [info commands eco_clock_swaps] ne ""} {
 
   # Time the swapped cells again
   # The swaps bypass the parasitics bookkeeping, and the repair stopped on it (EST-0104).
-  if {$eco_input ne "5_route"} {
-    estimate_parasitics -placement
-  }
-  read_spef_corners $build_dir/$eco_input.spef {SS TT FF}
+  read_input_parasitics
   report_corner_slack ${eco_output}_clock_swaps
 }
 
@@ -243,7 +253,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     eco_tree_changes
   }
   repair_design
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  # Repair setup in the first pass only
+  # A second pass repairs without a global route, and its setup moves crashed the transfer
+  # unit's pass (signal 11) in the global router's callbacks, on a buffer removal and on a
+  # threshold swap. The late paths' swaps to SLVT after its route stand in for them.
+  if {$eco_input eq "5_route"} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+  }
   # Keep a setup margin against the hold buffers' wires in a second pass
   # The incremental router updates its routes during the repair once nets have estimated
   # wires, and stopped there on a pin without a route segment (GRT-0703), so a second pass
@@ -311,7 +327,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set restarts [detailed_route_unrouting_stuck_pins [list -output_drc $build_dir/${eco_output}_drc.rpt -droute_end_iter 64 -verbose 1]]
   step "$design: detailed route restarted $restarts times"
   step "$design: [detailed_route_num_drvs] routing violations"
-  set routed 1
 
   # Extract only between rounds
   # Extraction drops the router's patches, so a database written after it loses them. The
@@ -334,10 +349,10 @@ set drivers [swap_slow_drivers_to_slvt SS $build_dir/${eco_output}_slew.rpt]
 step "$design: $drivers drivers of slow edges swapped to SLVT"
 report_corner_slack ${eco_output}_swap
 write_db $build_dir/$eco_output.odb
-if {[info exists routed]} {
-  extract_corners $build_dir/$eco_output.spef {SS TT FF}
-  report_corner_slack $eco_output
-}
+
+# Extract the saved layout, repaired or not, for the final stage
+extract_corners $build_dir/$eco_output.spef {SS TT FF}
+report_corner_slack $eco_output
 
 # Report the saved layout
 check_placement

@@ -5,10 +5,16 @@ step "$design: reading the routed layout"
 read_kit_corners {SS TT FF} $macros
 read_stage_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
+set_kit_rc
+
+# Read the constraints between two reads of the ECO's extraction
+# The port budgets count from the register nearest the mean clock arrival, chosen when the
+# constraints are read, and sign-off chooses it on the extracted layout.
+read_spef_corners $build_dir/5_eco.spef {SS TT FF}
 read_sdc_strict constraints/$design.flow.sdc
 release_test_setup $test_inputs
 set_propagated_clock [all_clocks]
-set_kit_rc
+read_spef_corners $build_dir/5_eco.spef {SS TT FF}
 
 # Cut the followpins and their vias out of the macros
 lassign [cut_supply_under_macros {M1 M2} 0.5] rails vias
