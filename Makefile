@@ -34,8 +34,9 @@ transfer_unit_ECO_PASSES := 2
 
 # The ECO writes its extraction beside its layout
 # The final stage reads the constraints with it, and the transfer unit's final stage swaps the
-# last hold misses to RVT on it.
-build/%/5_eco.spef: build/%/5_eco.odb ;
+# last hold misses to RVT on it. Each file is named, since make deletes a file that only a
+# pattern names when the build ends.
+build/bank_tile/5_eco.spef build/transfer_unit/5_eco.spef: build/%/5_eco.spef: build/%/5_eco.odb ;
 
 # RTL of each level, packages first
 bank_tile_RTL ?= rtl/grid_memory_pkg.sv rtl/bank_tile_pkg.sv rtl/clock_gate.sv rtl/sram_256x128.sv \

@@ -372,8 +372,8 @@ paths meet the macros.
 ======================= ============ ============ ================================= ===========================
 level                   setup, SS    hold, FF     build                             run
 ======================= ============ ============ ================================= ===========================
-``bank_tile``           +13.0 ps     +1.8 ps      current tile, sign-off            1228-bank_tile-signoff-c
-``transfer_unit``       +0.9 ps      +3.9 ps      current outline, sign-off         1228-transfer_unit-signoff-i
+``bank_tile``           +8.3 ps      +1.8 ps      current tile, sign-off            1231-bank_tile-signoff
+``transfer_unit``       +5.9 ps      +3.9 ps      current outline, sign-off         1231-transfer_unit-signoff
 ``grid_memory``, func   -163.2 ps    -2.9 ps      last finished layout, sign-off    1229-grid_memory-signoff
 ``grid_memory``, shift  +40.7 ps     -2.9 ps      last finished layout, sign-off    1229-grid_memory-signoff
 flat, func              -163.2 ps    -11.3 ps     last finished layout              1229-flat-timing
