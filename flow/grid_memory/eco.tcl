@@ -146,14 +146,13 @@ proc route_carrying_on {drc_report} {
 # Save the layout and extract it in a session of its own, then read the extraction
 # Extraction drops the router's patches from the session's layout, and a detailed route after
 # it counted over half a million violations on the routed top.
-proc save_and_extract {stage} {
+proc save_and_extract {} {
   global build_dir
   write_db $build_dir/5_eco.odb
   set ::env(EXTRACT_DB) $build_dir/5_eco.odb
   set ::env(EXTRACT_SPEF) $build_dir/5_eco.spef
   exec >@stdout 2>@stderr openroad -no_splash -exit flow/grid_memory/extract.tcl
   read_spef_corners $build_dir/5_eco.spef {SS TT FF}
-  report_corner_slack $stage
 }
 
 # Read the routed layout at the slow, typical and fast corners
@@ -161,9 +160,6 @@ step "grid_memory: reading the routed layout"
 read_top_corners {SS TT FF}
 read_stage_db $build_dir/5_route.odb
 set ::clock_tree_built 1
-read_sdc_strict $flow_sdc
-release_test_setup $test_inputs
-set_propagated_clock [all_clocks]
 set_top_rc
 apply_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
@@ -178,10 +174,21 @@ close $channel
 require {[regexp -line {^violations ([0-9]+)$} $text -> route_violations]} "no violation count in $build_dir/5_route.rpt"
 step "grid_memory: $route_violations routing violations left by the detailed route"
 
-# Save the layout as it stands, then time it extracted
+# Save the layout as it stands and extract it
 # Extraction drops the router's patches, so each database is written before it.
 step "grid_memory: extraction"
-save_and_extract 5_route
+save_and_extract
+
+# Read the constraints between two reads of the extraction
+# The port budgets count from the register nearest the mean clock arrival, chosen when the
+# constraints are read, and sign-off chooses it on the extracted layout. Chosen before the
+# extraction on the transfer unit, it was clocked 5.1 ps earlier than sign-off's choice. The
+# extraction is read again for the port loads that the constraints set after it.
+read_sdc_strict $flow_sdc
+release_test_setup $test_inputs
+set_propagated_clock [all_clocks]
+read_spef_corners $build_dir/5_eco.spef {SS TT FF}
+report_corner_slack 5_route
 
 # Repair setup at the slow corner and hold at the fast corner, then route the changed nets
 # Early port registers move to a leaf near the mean first, in the same round.
@@ -213,7 +220,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   route_carrying_on $build_dir/5_eco_drc.rpt
   set routed 1
   step "grid_memory: [detailed_route_num_drvs] routing violations"
-  save_and_extract 5_eco_$round
+  save_and_extract
+  report_corner_slack 5_eco_$round
 }
 
 # Repair the violations that the detailed route left, where no round has routed
@@ -221,13 +229,15 @@ if {$rounds > 0 && !$routed && $route_violations > 0} {
   step "grid_memory: detailed route of the remaining violations"
   route_carrying_on $build_dir/5_eco_drc.rpt
   step "grid_memory: [detailed_route_num_drvs] routing violations"
-  save_and_extract 5_eco_route
+  save_and_extract
+  report_corner_slack 5_eco_route
 }
 
 # Report the saved layout
 check_placement
 check_antennas -report_file $build_dir/5_eco_antennas.rpt
 report_top_arrival {SS TT FF}
+report_synchroniser_bound 5_eco
 report_stage_timing 5_eco
 report_design_area
 step "grid_memory: wrote $build_dir/5_eco.odb"

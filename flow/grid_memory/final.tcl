@@ -13,9 +13,6 @@ step "grid_memory: reading the routed layout"
 read_top_corners {SS TT FF}
 read_stage_db $build_dir/5_eco.odb
 set ::clock_tree_built 1
-read_sdc_strict $flow_sdc
-release_test_setup $test_inputs
-set_propagated_clock [all_clocks]
 set_top_rc
 
 # Rename instances that share a net's name
@@ -51,10 +48,20 @@ write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 write_verilog -remove_cells [physical_only_masters] $build_dir/6_final.v
 
-# Time the extracted layout
+# Extract the final layout
 step "grid_memory: extraction"
 extract_corners $build_dir/6_final.spef {SS TT FF}
+
+# Read the constraints between two reads of the extraction
+# The port budgets count from the register nearest the mean clock arrival, chosen when the
+# constraints are read, and sign-off chooses it on the extracted layout. The extraction is read
+# again for the port loads that the constraints set after it.
+read_sdc_strict $flow_sdc
+release_test_setup $test_inputs
+set_propagated_clock [all_clocks]
+read_spef_corners $build_dir/6_final.spef {SS TT FF}
 report_corner_slack 6_final
+report_synchroniser_bound 6_final
 report_top_arrival {SS TT FF}
 lassign [register_clock_slew TT] slew slew_pin
 step [format "grid_memory: clock slew at the registers %.1f ps at the typical corner, at %s" $slew $slew_pin]
