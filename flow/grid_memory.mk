@@ -80,11 +80,11 @@ build/grid_memory/5_route.odb build/grid_memory/5_route.rpt &: $(call hashes,bui
 # The ECO's rounds route the changed nets in detail, at the route stage's thread count.
 # The repair's crashes on the routed top came with recursions thousands of frames deep, so
 # the stack limit is lifted.
-build/grid_memory/5_eco.odb: $(call hashes,build/grid_memory/5_route.odb build/grid_memory/5_route.rpt $(GRID_MEMORY_BACKEND) flow/grid_memory/eco.tcl flow/grid_memory/extract.tcl $(GRID_MEMORY_VIEWS))
+build/grid_memory/5_eco.odb: $(call hashes,build/grid_memory/5_route.odb build/grid_memory/5_route.rpt $(GRID_MEMORY_BACKEND) flow/grid_memory/eco.tcl flow/grid_memory/extract.tcl flow/grid_memory/synchroniser_bound.tcl $(GRID_MEMORY_VIEWS))
 	ulimit -s unlimited; openroad -threads $(GRID_MEMORY_ROUTE_THREADS) -no_splash -exit flow/grid_memory/eco.tcl 2>&1 | tee build/grid_memory/5_eco.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
 build/grid_memory/6_final.odb build/grid_memory/6_final.def build/grid_memory/6_final.v build/grid_memory/6_final.spef &: \
-    $(call hashes,build/grid_memory/5_eco.odb $(GRID_MEMORY_BACKEND) flow/grid_memory/final.tcl flow/grid_memory/obstructions.tcl $(GRID_MEMORY_VIEWS))
+    $(call hashes,build/grid_memory/5_eco.odb $(GRID_MEMORY_BACKEND) flow/grid_memory/final.tcl flow/grid_memory/obstructions.tcl flow/grid_memory/synchroniser_bound.tcl $(GRID_MEMORY_VIEWS))
 	$(OPENROAD) flow/grid_memory/final.tcl 2>&1 | tee build/grid_memory/6_final.log | grep --line-buffered -E $(GRID_MEMORY_GREP)
 
 # GDS from the routed DEF, the kit's cell layouts and the partitions' own GDS

@@ -7,6 +7,7 @@ set thread_count [thread_count]
 source flow/backend.tcl
 source flow/grid_memory/setup.tcl
 source flow/grid_memory/backend.tcl
+source flow/grid_memory/synchroniser_bound.tcl
 
 # Rounds of repair at most, each with its own detailed route of the changed nets
 # ECO_ROUNDS sets another count, and 0 only extracts and reports the routed layout. Each
@@ -232,6 +233,19 @@ if {$rounds > 0 && !$routed && $route_violations > 0} {
   save_and_extract
   report_corner_slack 5_eco_route
 }
+
+# Swap late paths to SLVT last, which needs no new wiring
+# The swaps keep every wire, so they also serve where no repair round routes. The session
+# keeps the router's patches that the saved layout has, so the layout is written again here and
+# its extraction read again for the swapped cells.
+set swapped [swap_late_paths_to_slvt SS 5]
+set restored [restore_early_path_cells $swapped FF]
+step "grid_memory: [llength $swapped] cells of late paths swapped to SLVT, $restored of them back for hold"
+set drivers [swap_slow_drivers_to_slvt SS $build_dir/5_eco_slew.rpt]
+step "grid_memory: $drivers drivers of slow edges swapped to SLVT"
+write_db $build_dir/5_eco.odb
+read_spef_corners $build_dir/5_eco.spef {SS TT FF}
+report_corner_slack 5_eco_swap
 
 # Report the saved layout
 check_placement

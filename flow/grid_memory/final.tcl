@@ -4,6 +4,7 @@ source flow/lib.tcl
 source flow/backend.tcl
 source flow/grid_memory/setup.tcl
 source flow/grid_memory/backend.tcl
+source flow/grid_memory/synchroniser_bound.tcl
 
 # Clock slew limit at the register pins, typical corner
 set clock_slew_limit 60.0
