@@ -63,6 +63,19 @@ set_propagated_clock [all_clocks]
 read_spef_corners $build_dir/6_final.spef {SS TT FF}
 report_corner_slack 6_final
 report_synchroniser_bound 6_final
+
+# Report the worst port paths
+# Their budgets count from the reference register, so they show whether the flow and sign-off
+# chose the same one.
+foreach {corner side check} {SS max setup FF min hold} {
+  foreach {label option ports} [list from -from [all_inputs -no_clocks] to -to [all_outputs]] {
+    set paths [find_timing_paths $option $ports -path_delay $side -scenes $corner -sort_by_slack -group_path_count 1]
+    require {[llength $paths] > 0} "no timed path $label the ports at $corner"
+    set path [lindex $paths 0]
+    puts [format "6_final %s %s %s ports: worst %.1f ps, %s to %s" $check $corner $label [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 report_top_arrival {SS TT FF}
 lassign [register_clock_slew TT] slew slew_pin
 step [format "grid_memory: clock slew at the registers %.1f ps at the typical corner, at %s" $slew $slew_pin]
