@@ -42,9 +42,9 @@ if {$timed} {
 # Place for timing whenever the constraints are read
 # Without the partitions' views only the top's own paths carry timing weights, which are the
 # paths that the top's placement has to close. Nets to partition pins keep their plain weight.
-# The placer's resizing stays virtual. Kept, its buffers joined no region, and on the
-# partitions of e61d372 the top-level cells climbed back from 25% to 83% overflow once the
-# grid-out store's region had finished, until the placer diverged (GPL-0305).
+# The placer's resizing stays virtual. With its changes kept, on the partitions' views of
+# e61d372, the top-level cells climbed back from 25% to 83% overflow once the grid-out store's
+# region had finished, and the placer diverged (GPL-0305).
 set timing_option {}
 if {$timed} {
   set timing_option {-timing_driven -keep_resize_below_overflow 0}
