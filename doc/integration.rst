@@ -134,8 +134,8 @@ table ``runs/signoff.csv`` holds them. All of them are estimates, because the ma
 ================== ========== ========================================= ==============================
 level              power      build                                     run
 ================== ========== ========================================= ==============================
-``bank_tile``      24.1 mW    per copy, current tile                    1226-bank_tile-signoff-b
-``transfer_unit``  24.2 mW    current outline, sign-off                 1227-transfer_unit-signoff-h
+``bank_tile``      24.2 mW    per copy, current tile, sign-off          1231-bank_tile-signoff
+``transfer_unit``  24.1 mW    current outline, sign-off                 1231-transfer_unit-signoff
 ``grid_memory``    132.8 mW   earlier floorplan                         1225-grid_memory-signoff
 current floorplan  not yet    none                                      none
                    measured
@@ -149,8 +149,8 @@ floorplan will come from its first sign-off run on it, and this section will giv
 ===================== ======== ======== ====== ============================================= ===========================
 level                 VDD      VSS      limit  build                                         run
 ===================== ======== ======== ====== ============================================= ===========================
-``bank_tile``         0.35%    0.42%    0.8%   current tile                                  1226-bank_tile-signoff-b
-``transfer_unit``     0.41%    0.41%    0.8%   current outline, sign-off                     1227-transfer_unit-signoff-h
+``bank_tile``         0.40%    0.38%    0.8%   current tile, sign-off                        1231-bank_tile-signoff
+``transfer_unit``     0.41%    0.41%    0.8%   current outline, sign-off                     1231-transfer_unit-signoff
 ``grid_memory``       3.59%    4.66%    2.2%   earlier floorplan, bumps as 16 µm pads        1225-grid_memory-signoff
 ``grid_memory`` trial 2.18%    2.26%    2.2%   copy of the earlier layout with the M7 pairs  1226-grid_memory-ir-trials
                                                of the current grid pattern
@@ -191,8 +191,11 @@ sign-off configuration ``signoff/grid_memory.toml`` declares the core reset as a
 into its synchroniser, the request, the acknowledge and the core reset state as two-flop
 synchronisers, and the held address, write data and read data as qualified by them.
 
-The crossings check passed on the earlier floorplan's layout in run 1225-grid_memory-signoff,
-and it has not run on the current floorplan. These paths lie inside the block and its timing
+No finished layout has yet been timed against the 300 ps bound. The top's global route on the
+current partitions misses it by 0.5 ps at SS, from the core reset register to the core state
+synchroniser, and meets it on the other two inputs by 97.5 and 159.2 ps (run
+1231-grid_memory-rebuild). The crossings check passed on the current floorplan's last finished
+layout (run 1229-grid_memory-signoff-recheck). These paths lie inside the block and its timing
 views. Treat the two clocks as asynchronous in your own constraints, as the block's do.
 
 Insertion delay and skew
@@ -423,7 +426,11 @@ top routing                       the global route has no overflow and meets set
                                   violations, most in the column channel beside the crossbar's
                                   centre, and the ECO's one iteration after its timing repair
                                   left 13,125 (run 1229-grid_memory-eco). The router's later
-                                  iterations were not run.
+                                  iterations were not run. The top built again on the current
+                                  partitions has a global route without overflow (setup -0.5
+                                  ps, hold +12.9 ps), and its detailed route left 59,474
+                                  violations after the first iteration and was stopped (runs
+                                  1231-grid_memory-rebuild and 1231-grid_memory-route).
 top figures                       measured on the stopped route (run 1229-grid_memory-signoff):
                                   setup -163.2 ps at SS, hold -2.9 ps at FF, 948 pins over the
                                   slew limit, 91 shorts, 26 DRC rules failing, IR drop 3.56%.
@@ -432,9 +439,9 @@ top figures                       measured on the stopped route (run 1229-grid_m
                                   11.3 ps (run 1229-flat-timing). The pin order and the views
                                   are not yet written on the current floorplan.
 bank tile                         signed off: the final layout passes every applicable check
-                                  of the sign-off command (run 1227-bank_tile-signoff-b).
+                                  of the sign-off command (run 1231-bank_tile-signoff).
 transfer unit                     signed off: the final layout passes every applicable check
-                                  of the sign-off command (run 1227-transfer_unit-signoff-h).
+                                  of the sign-off command (run 1231-transfer_unit-signoff).
 top mutants                       the check passes (run 1229-grid_memory-signoff), with five
                                   surviving mutants. Mutant 23 changes no top port, and the bank
                                   tile's own bench catches it (run 1229-bank_tile-mutant-23).
